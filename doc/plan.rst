@@ -1,0 +1,556 @@
+===========================
+Attention engine plan
+===========================
+
+The attention engine (``attn_engine``) runs gated axial attention with pair bias
+for the protein-structure inference accelerator, in ASAP7. The base revision
+is designed for 1.02 GHz, and timing ECO rounds on the routed base database take
+it to 1.06 GHz for the next stepping. The chip carries twelve engines.
+
+
+What the engine computes
+========================
+
+A tile is 16 by 16 alignment positions (row r, column c). The engine runs eight
+heads of dimension 32 over it, so every q, k, v and gate vector is 32 INT8
+elements and fits one 256-bit beat. In a row pass the query at (r, c) attends to
+the 16 keys of row r, and a pair bias per query column, key column and head is
+added to each score. In a column pass the query at (r, c) attends to the 16 keys
+of column c, without bias. Both passes end with a sigmoid output gate. One lane
+array serves both passes, and only the address generators change between row
+order and transposed order.
+
+The attended axis spans several tiles. Each query carries a running maximum, a
+running sum and a 32-element accumulator from tile to tile. The engine holds
+this state only while the query is in flight. The sequencer sends the state
+record in with the query and takes the updated record back on the result stream.
+The tile header says whether a tile is the first of its axis (the state starts
+empty and no record is sent) or the last (the engine divides by the sum, applies
+the gate and returns the INT8 output vector instead of the record). The header
+also carries a 16-bit key mask, because the last tile of an axis is often partly
+padding. A masked key gets weight 0 and cannot set the maximum.
+
+The arithmetic is fixed-point and bit exact, so the reference model, the RTL and
+the testbench agree on every bit. It is given in the interface specification.
+
+
+Partitioning and throughput
+===========================
+
+One partition (``attn_part``) is placed four times. In each round every copy
+takes one head, so partition p runs head p in round 0 and head p + 4 in round 1.
+The four copies run in lock step on the same query position. The top
+(``attn_engine``) holds what all four share.
+
+.. list-table:: Levels (cell counts are estimates, resized from the first synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells
+     - Macros
+   * - Partition
+     - ``attn_part``
+     - ``u_part0`` to ``u_part3``
+     - 26,000 each
+     - 4 fakeram_256x128 (K/V banks)
+   * - Top
+     - ``attn_engine``
+     - 1
+     - 15,000
+     - 1 fakeram_256x128 (pair bias), 2 fakeram7_64x256 (query and gate buffers)
+
+That is 119,000 cells and 19 macros.
+
+Each partition has ``LANES`` multiply-accumulate lanes. The planned width is 16.
+The legal values are 12 to 20 except 19, and the width is fixed after the first
+synthesis. A query needs 512 lane products per head for the scores (16 keys of
+32 elements) and 512 for the value update, so each half of a query slot takes
+``HALF = ceil(512 / LANES)`` cycles and a slot takes ``2 * HALF`` cycles. A
+round has 256 query positions and a tile pass has two rounds:
+
+.. list-table:: Throughput by lane count
+   :header-rows: 1
+
+   * - LANES
+     - HALF (cycles)
+     - Slot (cycles)
+     - Tile pass (cycles)
+   * - 12
+     - 43
+     - 86
+     - 44,032
+   * - 16
+     - 32
+     - 64
+     - 32,768
+   * - 20
+     - 26
+     - 52
+     - 26,624
+
+At 16 lanes a round takes 256 x 64 = 16,384 cycles and a tile pass 32,768
+cycles, which is 32.1 us at 0.980 ns and 30.9 us at 0.943 ns. The next round's
+keys and values are written into the banks while the current round runs, so
+steady-state tile passes follow each other without a gap.
+
+The load on each stream per query slot is at most the following.
+
+.. list-table:: Stream load per query slot
+   :header-rows: 1
+
+   * - Stream
+     - Beats
+     - Contents
+   * - Alignment in
+     - 34
+     - QUERY header, 4 q, 16 state (4 beats per head), 4 gate, KV header, 8 K/V
+   * - Result out
+     - 16
+     - 4 state beats per head, or 4 output beats on a last tile
+   * - Bias in
+     - 128 per row tile
+     - 128-bit words, about 0.004 per cycle
+
+The 34 alignment beats fit in a 64-cycle slot at 16 lanes and in a 52-cycle slot
+at 20 lanes, so the stream does not limit the engine. A round carries at most
+256 x 34 = 8,704 alignment beats in 16,384 cycles. Because the stream is faster
+than the engine, it runs ahead by as many queries as the query buffer holds (16
+positions), and a wait of the stream costs the engine nothing.
+
+Two cases cost time. After a reset, and at every change between row and column
+passes, all 256 K/V packets of the new round (2,304 beats) come before its first
+query. At a change of direction they also wait until the last round of the old
+direction has finished reading the banks. The first tile pass of the new
+direction therefore starts about 2,400 cycles later than it would in steady
+state (estimate).
+
+
+Partition units
+===============
+
+The partition contains the following units, in data-flow order.
+
+K/V banks
+   Four fakeram_256x128 banks hold one round of keys and values, 256 positions
+   of 32 bytes each for K and for V, which is 1,024 words of 16 bytes. Word half
+   h of position (r, c) lies in bank ``h + 2 * (r[0] ^ c[0])`` at address
+   ``{kv, r[3:0], c[3:1]}``. A row's key stream and a column's key stream then
+   do not hit one bank twice in a row, so reading one or two consecutive words per
+   cycle has no bank conflict and at least two banks are free for writes in every
+   cycle. Writes wait in a FIFO (at least 6 entries) for a bank that the lanes do
+   not read.
+
+Rotation network
+   The lanes take the key or value stream ``LANES`` bytes per cycle at a byte
+   offset that advances by ``LANES`` every cycle. Each bank output reaches every
+   lane through a bank select into a window of two consecutive words and a byte
+   rotator. The q vector and the accumulator rotate by the same offset. Two words
+   cover every legal width. A width of 19 would need three, so it is not offered.
+
+Score datapath
+   The lane products are summed per key (a window covers at most two keys) to a
+   21-bit score, scaled, and added to the pair bias of the key in a row pass.
+
+Online softmax
+   The running maximum is updated once per key in a single-cycle compare and
+   select loop, because each update depends on the last. After the 16th score one
+   pipelined exponent unit takes one argument per cycle, alpha first and then the
+   16 weights. The sum is updated and the accumulator carried in is rescaled by
+   alpha. All of this finishes within 48 cycles after the last score step.
+
+Value accumulator
+   The lanes form the weighted values into 32 accumulators aligned by the
+   rotation network. The scores of query n + 1 and the value update of query n
+   alternate in halves, so the value update of a query starts ``2 * HALF + 1``
+   cycles after its last score step. That is at least 53 cycles for every legal
+   width and leaves the softmax its 48 cycles.
+
+Finish
+   On a last tile one reciprocal of the sum and 32 multiplies give the
+   normalized 16-bit outputs. Otherwise the updated state record is sent.
+
+State slots
+   Four record slots per partition hold the states in flight. One is loading,
+   two are in use (query n + 1 in its scores and softmax, query n waiting for and
+   in its value update) and one is draining, so loading does not wait for a drain.
+
+Every partition input is registered at the port and every output comes from a
+flop. The ``ld`` and ``out`` ports use a registered permission, so no path
+crosses the boundary combinationally in either direction.
+
+
+Top units
+=========
+
+Stream input
+   Registers under the pins, the packet decoder for the alignment stream, and
+   the routing of K/V and state beats to the partitions and of q and gate beats
+   to the buffers.
+
+Address generators
+   Shared by all partitions. They produce the query position in row or transposed
+   order, the key and phase counters, the bank read addresses and the window
+   offset (broadcast each cycle on the ``seq_`` bus), the bias addresses and the
+   buffer pointers. The line scoreboard for K/V replacement is here too.
+
+Query and gate buffers
+   Two fakeram7_64x256, each holding 16 query positions by 4 heads, circular.
+
+Pair-bias bank
+   One fakeram_256x128 holds 8 heads by 16 query columns, 128 words per row
+   tile, double-buffered by tile. For each query position the four heads' words
+   go out one per cycle on a broadcast bus tagged by head. The path from the
+   top's bias address register to the partition port flop has a fixed latency of
+   at most 6 cycles, because the score pipeline waits on it. The plan uses the
+   address register, the SRAM read, the read-data register, up to two stages in
+   the strip and the port flop, which is at most 5 cycles.
+
+Output gate and result merge
+   The gate applies the sigmoid of the gate element to each output, one element
+   per cycle per partition. The result mux merges the four partitions' words into
+   the result stream in query order.
+
+Register port
+   Request and acknowledge on ``reg_clk``. The register file lives in the core
+   domain and each access crosses by a four-phase handshake through synchronizer
+   wrappers.
+
+Common wrappers
+   SRAMs, clock gates and synchronizers sit behind wrappers in ``rtl/common``
+   (``attn_sram_256x128``, ``attn_sram_64x256``, ``attn_clock_gate`` and
+   ``attn_sync``).
+
+
+Memories
+========
+
+.. list-table:: Macros (19 per engine)
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Power (specification's figure)
+   * - K/V banks, 4 per partition
+     - fakeram_256x128
+     - 16
+     - 16.72 x 84.00
+     - 5 mW each
+   * - Pair-bias bank (top)
+     - fakeram_256x128
+     - 1
+     - 16.72 x 84.00
+     - 5 mW
+   * - Query and gate buffers (top)
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.80
+     - 6 mW each
+
+The macros draw 97 mW in all, 20 mW in each partition and 17 mW in the top's own
+area. Read data is valid in the cycle after the read, and the read data is
+undefined after a write or an idle cycle. The macro pins are M4 shapes on one
+vertical edge, so the macros are mirrored but not rotated by 90 degrees.
+
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Sinks
+   * - ``clk``
+     - 0.980 ns (1.02 GHz), 0.943 ns (1.06 GHz) after the ECO rounds
+     - 10 ns
+     - core logic, partitions, all 19 macros
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - register-port side of the handshake
+
+The two modes are functional (func) and scan shift (shift). In shift mode
+``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns. The clocks
+are asynchronous in both modes. Crossings go through ``attn_sync`` only, and the
+buses that cross with a synchronized qualifier are constrained to a data-path
+delay of one ``clk`` period.
+
+The top's clock tree drives the four partition clock pins and the top's own
+sinks, balanced against each partition's insertion delay from its timing view.
+The SRAM clock pins sit on the register tree, not on a tree of their own. Clock
+gating is used throughout through ``attn_clock_gate``, an ICGx1_ASAP7_75t_L whose
+test enable is ``scan_en``, on register groups of 32 bits or more that load
+together.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
+low and both are synchronized on assertion and on release by ``attn_sync``. The
+functional flops use synchronous reset, because ASAP7 scan flops have no
+asynchronous reset, and there is no asynchronous clear anywhere. Only control
+flops that matter after reset have a reset. With ``test_mode`` high the
+synchronizers are bypassed and the reset comes straight from the pin.
+
+A core reset closes the stream ports first, then holds ``reg_ack`` low in the
+``reg_clk`` domain, and resets the core logic only after that blocked state has
+come back into the core domain. So no port accepts a transfer while the logic
+behind it is in reset, and a register access is not acknowledged on a result
+the reset erased. The sequence, the minimum lengths (64 ``clk`` and 5
+``reg_clk`` periods for ``rst_n``, 4 ``reg_clk`` and 8 ``clk`` periods for
+``reg_rst_n``) and what happens to a transfer in flight are specified in the
+interface specification.
+
+
+Scan
+====
+
+The design has full scan. Flops are swapped to scan flops, and chains are
+stitched by location with one clock domain per chain. Each partition has 4
+chains, the top's core logic has 3 and the ``reg_clk`` domain has 1, which gives
+20 chains at the top. No chain is longer than about 2,000 flops, so a load takes
+about 20 us at the 100 MHz shift clock. The chain mapping is listed in the
+integration notes.
+
+
+Floorplan
+=========
+
+The floorplan follows the data flow. The three streams enter at the north edge
+from the sequencer, the top's strip under the pins feeds the four partitions
+below it, and the results return to the same edge. The sizes below are first
+estimates, which are resized from the first synthesis. Utilization counts
+standard cells, taps and macros over the core area, as OpenROAD and the sign-off
+tools do, and the average cell area is taken as 0.11 um2 (estimate).
+
+Partition
+---------
+
+The partition core is sized for 53% utilization.
+
+.. list-table:: Partition size (estimate)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cell area
+     - 26,000 x 0.11 um2
+     - 2,860 um2
+   * - Macro area
+     - 4 x 16.72 x 84.00 um
+     - 5,618 um2
+   * - Core area at 53%
+     - 8,478 um2 / 0.53
+     - 15,996 um2
+   * - Core
+     - 1,560 sites of 0.054 um by 704 rows of 0.270 um
+     - 84.24 x 190.08 um (16,012 um2)
+   * - Utilization
+     - 8,478 / 16,012
+     - 52.9%
+
+Two banks are stacked on the west edge (MY, pins facing east) and two on the
+east edge (R0, pins facing west). Two stacked banks take 168 um of the
+190.08 um height, which leaves a band of 22 um along the north edge for the
+ports and the port registers. Between the bank columns a central column of
+84.24 - 2 x 16.72 = 50.8 um holds the lanes and the rotation network at its
+middle height, so every bank pin faces the logic that reads it. The partition
+has 496 signal pins, all on the north edge, on M5 at 0.144 um (three tracks),
+which takes 71.4 um of the 84.24 um edge. The clock pin is at the middle of the
+edge. The partition routes on M1 to M6.
+
+Top and outline
+---------------
+
+A strip 54 um tall along the north edge holds the stream registers under their
+pins, the address generators, the two buffers side by side at its center
+(66.5 um wide and 46.8 um tall) and the output gate beside the gate buffer. The
+bias bank (84 um tall) stands at the north-west corner, in a column 22 um wide
+that runs down the west edge beside partition 0. That column also holds the
+register port, its synchronizers, the reset synchronizers and the clock entry.
+The partitions stand in a row under the strip, ports up, 10 um apart.
+
+.. list-table:: Outline (estimate)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Partition row
+     - 22 + 4 x 84.24 + 3 x 10 um
+     - 388.96 um
+   * - Height
+     - 54 + 190.08 um
+     - 244.08 um
+   * - Outline with core margins
+     -
+     - 394 x 246 um, 1.60:1, long side north
+   * - Channels between partitions
+     - specification's limit 12 um
+     - 10 um
+   * - North pins
+     - 646 pins at 0.48 um
+     - 309.6 um span, about 42 um from each corner
+   * - Top cells and macros
+     - 15,000 x 0.11 + 1,404 + 2 x 1,556 um2
+     - 6,167 um2
+   * - Top utilization
+     - 6,167 / (96,924 - 4 x 16,012) um2
+     - 19%
+
+The top is sized by the partition row and by the pin edge, not by its cells. Its
+low utilization leaves room for the buffers and pipeline stages of the spine,
+where about 650 stream pins fan out to four partitions and the results return to
+the same edge. The top routes on M1 to M7 and crosses the partitions on M7. M8
+and M9 carry power only. Each top-to-partition net goes from flop to flop in one
+cycle over at most about 250 um, and a bus that runs further gets a pipeline
+stage in the strip.
+
+``tools/check_floorplan`` checks the partition utilization, the channel widths
+and the outline ratio of a floorplan against these rules.
+
+
+Power grid
+==========
+
+The supplies are VDD and VSS, 0.63 V at the slow corner. Each partition has its
+rails on M1 and straps up to M6, with its supply pins on M6. The top adds M7
+connections and the M8 and M9 straps and is fed on M9 at the bump positions that
+the chip gives the engine (listed in the integration notes).
+
+The specification's limit is 3% static drop per rail (18.9 mV). The drops of the
+two levels add, so the limit is shared out.
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Design target at 0.980 ns
+     - Check at 0.943 ns with ECO cells
+   * - Partition (supply pins to cells)
+     - 1.0% (6.3 mV)
+     - 0.9%
+     - 0.9 x 1.039 x 1.05 = 0.98%
+   * - Top (bumps to cells and partition pins)
+     - 2.0% (12.6 mV)
+     - 1.8%
+     - 1.8 x 1.039 x 1.05 = 1.96%
+
+The grid is frozen for the ECO rounds, but at 0.943 ns the logic draws about 4%
+more current (0.980 / 0.943 = 1.039) and the ECO may touch up to 5% of the
+instances. The base grid is therefore designed for that workload, which gives the
+targets above at the base clock. Each fakeram_256x128 counts 5 mW and each
+fakeram7_64x256 6 mW, and the logic power comes from the power report of the
+first synthesis. The static IR runs of both revisions' sign-off report the
+result.
+
+
+Timing budgets
+==============
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and at FF, 0.77 V,
+0 C.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``clk`` period
+     - 0.980 ns
+     - 0.943 ns
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - On-chip variation
+     - 5% on cells and nets, 10% on the fakeram views (typical only)
+     - same
+   * - ``reg_clk`` period
+     - 10 ns
+     - 10 ns
+
+The port budgets follow the specification's limits as fractions of the period.
+The ready signals get the budget of their own stream.
+
+.. list-table:: Port budgets in func mode
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Base (ns)
+     - ECO (ns)
+     - Left inside at base (ns)
+   * - ``aln_valid``, ``aln_data``, ``aln_ready``
+     - 40% input (ready 40% output)
+     - 0.392
+     - 0.377
+     - 0.558
+   * - ``bias_valid``, ``bias_data``, ``bias_ready``
+     - 45% input (ready 45% output)
+     - 0.441
+     - 0.424
+     - 0.509
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - 40% output (ready 40% input)
+     - 0.392
+     - 0.377
+     - 0.558
+   * - register port
+     - 50% of 10 ns, in and out
+     - 5.0
+     - 5.0
+     - 4.97
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 50% of 10 ns
+     - 5.0
+     - 5.0
+     - 4.97
+
+The inside figure is the period less the external delay and the setup
+uncertainty. Every stream port has its register under the pin, so the inside
+path is a short wire and one flop.
+
+The partition boundary is budgeted flop to flop. A partition input or output is
+given an external delay of 65% of the period, which leaves 35% inside the
+partition for the pin-to-flop or flop-to-pin path and 65% to the top for its flop
+and up to 250 um of buffered wire.
+
+The running-maximum loop is a 27-bit compare and select that closes in one
+cycle. The bias path to the partition port has a fixed latency of at most 6
+cycles (see Top units).
+
+LVT is unrestricted. SLVT is limited to 32% of the cells at every level in both
+revisions. The base closure keeps SLVT well below that and reports slack at
+0.943 ns on every run, so the ECO rounds have room. The ECO rounds may add,
+resize, swap or move at most 5% of the instances in any partition or the top
+(about 1,300 per partition and 750 in the top, estimate), and the RTL, netlist
+function, floorplan, pins, power grid and clock tree stay frozen.
+
+
+Longest axis
+============
+
+An axis may be at most 512 tiles long, which is 8,192 keys. The state record
+keeps a 28-bit accumulator and a 32-bit sum, and both fit without saturation.
+
+A weight p is at most 128 and a value element lies in -128 to 127, so one key
+adds at most 128 x 127 = 16,256 and at least -16,384 to an accumulator element.
+The rescale by alpha (at most 1.0) with a floor shift never moves an integer
+further from zero. Over 8,192 keys the element therefore stays between
+-8,192 x 16,384 = -2^27 and 8,192 x 16,256 = 133,169,152, and the signed 28-bit
+range is -2^27 to 2^27 - 1. The negative end is reachable exactly, when every
+weight is 128 and every value is -128. The sum grows by at most 16 x 128 per
+tile, which is 2^20 after 512 tiles, well inside its 32-bit field.
