@@ -1,0 +1,136 @@
+// Reset control for both clock domains
+
+module attn_reset_control #(
+  parameter int RESET_CYCLES = 16
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+
+  output logic core_reset,
+  output logic part_rst_n,
+  output logic port_open,
+  output logic core_up,
+  output logic reg_reset,
+  output logic reg_blocked,
+  output logic reg_reset_core
+);
+
+  typedef enum logic [1:0] {
+    RUN,
+    GATE,
+    HOLD,
+    WAKE
+  } stage_t;
+
+  stage_t     stage;
+  logic       rst_n_sync;
+  logic       rst_seen_n;
+  logic       blocked_seen;
+  logic       core_down;
+  logic       logic_reset;
+  logic       part_reset_n;
+  logic [4:0] hold_count;
+  logic       reg_rst_n_sync;
+  logic       down_seen;
+  logic       blocked;
+  logic       reg_in_reset;
+  logic       reg_reset_seen;
+
+  // Synchronize the core reset, or take the pin in test mode
+  attn_sync u_rst_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_n_sync)
+  );
+
+  assign rst_seen_n = test_mode ? rst_n : rst_n_sync;
+
+  attn_sync u_blocked_sync (
+    .clk (clk),
+    .d   (blocked),
+    .q   (blocked_seen)
+  );
+
+  // Close the ports, wait for the register port to block, then reset the logic
+  always_ff @(posedge clk) begin
+    if (rst_seen_n || stage == GATE || stage == HOLD) begin
+      case (stage)
+        RUN: begin
+          core_down <= 1'b0;
+          logic_reset <= 1'b0;
+          part_reset_n <= 1'b1;
+        end
+        GATE: begin
+          core_down <= 1'b1;
+          if (blocked_seen) begin
+            stage <= HOLD;
+            logic_reset <= 1'b1;
+            part_reset_n <= 1'b0;
+            hold_count <= 5'd0;
+          end
+        end
+        HOLD: begin
+          core_down <= 1'b1;
+          logic_reset <= 1'b1;
+          part_reset_n <= 1'b0;
+          if (hold_count != 5'(RESET_CYCLES - 1)) begin
+            hold_count <= hold_count + 5'd1;
+          end else if (rst_seen_n && blocked_seen) begin
+            stage <= WAKE;
+            logic_reset <= 1'b0;
+            part_reset_n <= 1'b1;
+            core_down <= 1'b0;
+          end
+        end
+        WAKE: stage <= RUN;
+      endcase
+    end else begin
+      // Enter the gate from any other state, an unknown one included
+      stage <= GATE;
+      core_down <= 1'b1;
+    end
+  end
+
+  assign core_reset = test_mode ? !rst_n : logic_reset;
+  assign part_rst_n = test_mode ? rst_n : part_reset_n;
+  // Open the ports one cycle after the logic leaves reset, close them as the reset is seen
+  assign port_open = rst_seen_n && (stage == RUN || stage == WAKE);
+  assign core_up = rst_seen_n && stage == RUN;
+
+  // Synchronize the register-port reset
+  attn_sync u_reg_rst_sync (
+    .clk (reg_clk),
+    .d   (reg_rst_n),
+    .q   (reg_rst_n_sync)
+  );
+
+  assign reg_reset = test_mode ? !reg_rst_n : !reg_rst_n_sync;
+
+  // Block the register port while the core is down
+  attn_sync u_down_sync (
+    .clk (reg_clk),
+    .d   (core_down),
+    .q   (down_seen)
+  );
+
+  assign reg_blocked = down_seen;
+
+  // Return the block one cycle later, once the handshake has dropped
+  always_ff @(posedge reg_clk) begin
+    blocked <= down_seen;
+    reg_in_reset <= reg_reset;
+  end
+
+  // Show the core side of the handshake the register-port reset
+  attn_sync u_reg_reset_sync (
+    .clk (clk),
+    .d   (reg_in_reset),
+    .q   (reg_reset_seen)
+  );
+
+  assign reg_reset_core = reg_reset_seen;
+
+endmodule
