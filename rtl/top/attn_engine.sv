@@ -502,9 +502,8 @@ module attn_engine #(
   );
 
   // Partitions, one head each
-  attn_part #(
-    .LANES (LANES)
-  ) u_part0 (
+  // The hardened partition takes no parameter, so its own LANES default must equal this one.
+  attn_part u_part0 (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
@@ -541,9 +540,7 @@ module attn_engine #(
     .out_ready    (out_ready[0])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part1 (
+  attn_part u_part1 (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
@@ -580,9 +577,7 @@ module attn_engine #(
     .out_ready    (out_ready[1])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part2 (
+  attn_part u_part2 (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
@@ -619,9 +614,7 @@ module attn_engine #(
     .out_ready    (out_ready[2])
   );
 
-  attn_part #(
-    .LANES (LANES)
-  ) u_part3 (
+  attn_part u_part3 (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
