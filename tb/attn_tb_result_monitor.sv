@@ -1,0 +1,70 @@
+// Result stream sink
+
+module attn_tb_result_monitor (
+  input  logic         clk,
+  input  logic         checking,
+  input  logic         res_valid,
+  output logic         res_ready,
+  input  logic [255:0] res_data
+);
+
+  import attn_tb_model_pkg::*;
+
+  // Backpressure
+  int ready_percent = 100;
+  bit stopped = 1'b1;
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  // Statistics
+  longint beats = 0;
+  longint stall_cycles = 0;
+  longint last_beat_cycle = 0;
+
+  // Result port as it was before each edge
+  logic         seen_valid = 1'b0;
+  logic         seen_ready = 1'b0;
+  logic [255:0] seen_data = '0;
+  always_ff @(posedge clk) begin
+    seen_valid <= res_valid;
+    seen_ready <= res_ready;
+    seen_data <= res_data;
+  end
+
+  function automatic void seed(longint unsigned value);
+    random_state = value | 64'h1;
+  endfunction
+
+  // Check the offered beat stays until taken
+  assert property (@(posedge clk) disable iff (!checking)
+                   (seen_valid && !seen_ready) |=> seen_valid)
+    else report_error("res_valid fell before res_ready");
+
+  assert property (@(posedge clk) disable iff (!checking)
+                   (seen_valid && !seen_ready) |=> $stable(seen_data))
+    else report_error("res_data changed while res_valid waited for res_ready");
+
+  initial begin
+    res_ready = 1'b0;
+    forever begin
+      @(posedge clk);
+
+      // Count stalls and take beats
+      if (seen_valid && !res_ready) begin
+        stall_cycles++;
+      end
+      if (seen_valid && res_ready) begin
+        beats++;
+        last_beat_cycle = attn_tb.cycle;
+        attn_tb.u_scoreboard.take(seen_data, attn_tb.cycle);
+      end
+
+      // Choose the next ready
+      if (stopped) begin
+        res_ready <= 1'b0;
+      end else begin
+        res_ready <= (next_random(random_state) % 100) < ready_percent;
+      end
+    end
+  end
+
+endmodule
