@@ -176,7 +176,8 @@ def softmax_tile(q, keys, values, biases, mask, state):
 def finish(state):
     if state.sum == 0:
         return [0] * ELEMENTS
-    reciprocal = (1 << 40) // state.sum
+    # Saturate to 34 bits, which only a foreign record with a sum of 1 to 64 reaches
+    reciprocal = min((1 << 40) // state.sum, (1 << 34) - 1)
     return [saturate((element * reciprocal) >> 32, 16) for element in state.acc]
 
 

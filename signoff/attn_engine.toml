@@ -21,7 +21,7 @@ model = ["sim/fakeram7_64x256.v"]
 name = "attn_part"
 lef = "build/top/views/attn_part.lef"
 gds = "build/part/final.gds"
-lib = { slow = "build/top/views/attn_part_slow.lib", fast = "build/top/views/attn_part_fast.lib" }
+lib = { slow = "build/top/views/attn_part_slow.lib", typical = "build/top/views/attn_part_typical.lib", fast = "build/top/views/attn_part_fast.lib" }
 
 # Modes
 [[mode]]

@@ -11,6 +11,11 @@ gds = "build/part/final.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# Query and gate buffers, simulated in the top's bench that tests the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -26,3 +31,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplanning; the RTL declares the ports and ties scan_out low"
+
+# Partition port budgets
+# Every port is flop to flop with the top: inputs arrive by 40% of the period and
+# outputs must be ready by 40%, which leaves each side of the boundary its wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.392]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"

@@ -604,6 +604,18 @@ module attn_tb;
     for (int tile = 0; tile < 6; tile++) begin
       wait_queries(tiles[tile], 512);
       $display("[%0t] workload: tile %0d done, %0d errors so far", $realtime, tiles[tile], error_count);
+
+      // Check the pass into each last tile by the engine's own count, while the count still holds it.
+      // Outputs take a longer path than state records, so the ports cannot time this pair.
+      if (tile < 5 && u_builder.tile_last[tiles[tile + 1]]) begin
+        u_host.expect_value(ADDR_TILE_COUNT, tile + 2, 32'hFFFFFFFF, "TILE_COUNT once the last tile runs");
+        u_host.read(ADDR_TILE_CYCLES, value);
+        $display("[%0t] workload: TILE_CYCLES %0d into tile %0d", $realtime, value, tiles[tile + 1]);
+        if (value != tile_cycles_spec) begin
+          report_error($sformatf("TILE_CYCLES reads %0d into last tile %0d, the specification gives %0d", value,
+                                 tiles[tile + 1], tile_cycles_spec));
+        end
+      end
     end
     final_checks(6);
 
@@ -613,7 +625,7 @@ module attn_tb;
                              u_scoreboard.beats_checked));
     end
 
-    // Steady state passes, measured at the ports
+    // Steady state passes, measured at the ports between tiles with the same kind of result
     last_distance = 0;
     for (int pair = 0; pair < 5; pair++) begin
       if (pair == 2) begin
@@ -621,6 +633,9 @@ module attn_tb;
       end
       distance = tile_distance(tiles[pair], tiles[pair + 1]);
       $display("[%0t] workload: tile %0d to %0d: %0d cycles", $realtime, tiles[pair], tiles[pair + 1], distance);
+      if (u_builder.tile_last[tiles[pair]] != u_builder.tile_last[tiles[pair + 1]]) begin
+        continue;
+      end
       if (distance != tile_cycles_spec) begin
         report_error($sformatf("tile pass %0d to %0d took %0d cycles, the specification gives %0d", tiles[pair],
                                tiles[pair + 1], distance, tile_cycles_spec));
@@ -629,7 +644,7 @@ module attn_tb;
     end
     u_host.read(ADDR_TILE_CYCLES, value);
     if (value != last_distance) begin
-      report_error($sformatf("TILE_CYCLES reads %0d, the ports gave %0d", value, last_distance));
+      report_error($sformatf("TILE_CYCLES reads %0d at the end, the ports gave %0d", value, last_distance));
     end
     report_turn(tiles[3]);
     $display("FIGURE tile_cycles %0d", last_distance);

@@ -173,6 +173,12 @@ package attn_tb_model_pkg;
     bit signed [95:0] product;
     sum = record_sum(record);
     reciprocal = (sum == 0) ? 0 : ((64'sd1 <<< 40) / sum);
+
+    // Saturate to 34 bits, reached only by a foreign record with a sum of 1 to 64
+    if (reciprocal > (64'sd1 <<< 34) - 1) begin
+      reciprocal = (64'sd1 <<< 34) - 1;
+    end
+
     result = '0;
     for (int e = 0; e < 32; e++) begin
       if (sum == 0) begin

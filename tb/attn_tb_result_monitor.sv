@@ -48,6 +48,10 @@ module attn_tb_result_monitor (
     forever begin
       @(posedge clk);
 
+      // Step off the edge so that the seen values belong to this edge and res_ready changes
+      // away from it
+      #(attn_tb.period_ns * 0.2);
+
       // Count stalls and take beats
       if (seen_valid && !res_ready) begin
         stall_cycles++;

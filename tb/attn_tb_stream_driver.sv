@@ -74,6 +74,11 @@ module attn_tb_stream_driver #(
     forever begin
       @(posedge clk);
 
+      // Step off the edge before reading seen_ready and driving the pins. At the edge itself
+      // seen_ready still holds the previous cycle, and a new beat can reach the design's
+      // clock-gated capture flops in the same time step.
+      #(attn_tb.period_ns * 0.2);
+
       // Retire the beat taken at this edge
       if (valid && !seen_ready && !frozen) begin
         stall_cycles++;
