@@ -45,8 +45,8 @@ First round
        would overwrite keys that rows 1 to 15 still read.
      - Serious
      - At a change of direction all K/V of the new round follow the last query
-       of the old direction, and the banks drain once (about 2,400 cycles,
-       estimate).
+       of the old direction, and the banks drain once (about 2,400 to 2,500
+       cycles in the testbench).
      - ``+test=direction``, row then column then row tiles, with the switch
        cycle count
    * - R4

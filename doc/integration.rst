@@ -2,11 +2,11 @@
 Attention engine integration notes
 ===================================
 
-The engine is a hard block of about 394 by 246 um (estimate, final size in the
-LEF) with 19 SRAM macros inside. The chip carries twelve of them. Each engine
-abuts its own sequencer on its north edge, takes its clocks, resets, register
-port and scan on its west edge, and is fed with power on M9 from above. The
-signals are routed on M1 to M7 inside the block, and M8 and M9 carry power.
+The engine is a hard block of about 533 by 333 um (first floorplan, final size
+in the LEF) with 19 SRAM macros inside. The chip carries twelve of them. Each
+engine abuts its own sequencer on its north edge, takes its clocks, resets,
+register port and scan on its west edge, and is fed with power on M9 from above.
+The signals are routed on M1 to M7 inside the block, and M8 and M9 carry power.
 
 
 Pins and edges
@@ -20,8 +20,8 @@ to east:
 #. ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[255]``
 
 These 646 pins are on M5 at a 0.48 um pitch and centered on the edge. The first
-and last pin centers are 309.6 um apart, which leaves about 42 um to each corner
-of the estimated outline.
+and last pin centers are 309.6 um apart, which leaves about 111.5 um to each
+corner of the outline.
 
 The register port, the clocks, the resets and the scan pins are on the west
 edge, on M4 at a 0.48 um pitch and centered on the edge, in this order from
@@ -150,9 +150,9 @@ mode needs ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
      - Register-port chain
      - ``reg_clk``
 
-No chain is longer than about 2,000 flops (estimate), so a load takes about
-20 us. The scan insertion report gives the exact lengths. Every clock gate is
-transparent while ``scan_en`` is high.
+The longest chains are the top's three core chains at about 3,400 flops
+(estimate), so a load takes about 34 us. The scan insertion report gives the
+exact lengths. Every clock gate is transparent while ``scan_en`` is high.
 
 
 Power
@@ -164,11 +164,11 @@ connections, and the top's straps run on M8 (horizontal) and M9 (vertical).
 
 The engine is fed on its M9 straps at a regular array of points with a 40 um
 pitch in both directions, centered on the block. VDD and VSS alternate in a
-checkerboard. For the estimated outline that is 10 columns at x = 17 + 40i um
-(i = 0 to 9) and 6 rows at y = 23 + 40j um (j = 0 to 5), from the south-west
-corner, with VDD where i + j is even and VSS where it is odd, 30 points each. The
-chip must provide a bump or an upper-level strap at every point. The positions
-follow the final outline in the LEF.
+checkerboard. For the first floorplan's outline that is 13 columns at
+x = 26.3 + 40i um (i = 0 to 12) and 8 rows at y = 26.5 + 40j um (j = 0 to 7),
+from the south-west corner, with VDD where i + j is even and VSS where it is odd, 52
+points each. The chip must provide a bump or an upper-level strap at every
+point. The positions follow the final outline in the LEF.
 
 The static drop limit is 3% per rail (18.9 mV) from these points down to the
 cells. It is shared out as 2.0% for the top, from the feed points to the
@@ -218,5 +218,6 @@ Twelve engines
 The chip carries twelve engines, each a placement of the same views. Each has
 its own sequencer on its north edge, its own register port, clocks, resets and
 20 scan chains, and its own feed points. Per chip that is 228 macros and about
-1.43 million cells and 1.16 mm2 of engine area (estimates). The engines share
-nothing inside, so their registers and streams are independent.
+4.5 million cells and 2.13 mm2 of engine area (estimates from the first
+synthesis and floorplan). The engines share nothing inside, so their registers
+and streams are independent.

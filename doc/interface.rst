@@ -143,6 +143,11 @@ the middle of a packet, and you must not rely on where it stalls. Once
 ``res_valid`` is high it stays high, with ``res_data`` unchanged, until the beat
 is taken, except when a core reset withdraws it.
 
+Every input is sampled on the rising edge of its own clock into input registers
+that are clock-gated, so it must be stable around that edge within the port
+budgets. A testbench must change its inputs away from the edge, because a value
+that changes on the edge can be taken one cycle late.
+
 Every vector (q, k, v, gate and output) is 32 signed INT8 elements, with element
 e in bits [8e+7:8e] of the beat.
 
@@ -227,9 +232,9 @@ Replacement order
 -----------------
 
 The banks hold one round of keys and values. A KV packet carries the K and V
-vectors of position (line, pos), in the four heads of the round that will read
-them. In a row pass that is position (r, c) = (line, pos), and in a column pass
-it is (pos, line).
+vectors of one position, in the four heads of the round that will read them.
+The ``dir`` bit of its header places them, whatever pass is open. With ``dir`` 0
+the position is (r, c) = (line, pos), and with ``dir`` 1 it is (pos, line).
 
 The sequencer keeps the following order, so that loading costs no
 throughput.
@@ -243,13 +248,13 @@ throughput.
   change of direction they come after the last QUERY packet of the old
   direction.
 
-The engine keeps a KV pointer (line, pos). It is (0, 0) after a core reset,
-runs through the 256 positions in line-major order, wraps, and advances with
-every KV packet. It keeps a state per line, FREE or LOADED, and all lines are
-FREE after a core reset. A line becomes LOADED when the KV packet for its
-``pos`` 15 is written or dropped. It becomes FREE 4 cycles after the last value
-step of the 16th query of that line in the round that reads it. The scores of a
-query start only when its line is LOADED.
+The engine keeps a KV pointer (line, pos). It is (0, 0) after a core reset, runs
+through the 256 positions in line-major order, wraps, and advances with every KV
+packet. It keeps a state per line, FREE or LOADED, and all lines are FREE after
+a core reset. A line becomes LOADED when the KV packet taken at pointer position
+15 of the line is written or dropped. It becomes FREE 4 cycles after the last
+value step of the 16th query of that line in the round that reads it. The scores
+of a query start only when its line is LOADED.
 
 Decoder rules
 -------------
@@ -272,13 +277,15 @@ Decoder rules
      - The packet waits until all 16 lines are FREE (STATUS.DRAIN is high while
        it waits), then it is written as above.
    * - KV header whose (``line``, ``pos``) differs from the pointer
-     - The packet waits until the line at the pointer is FREE. Its 8 beats are
-       then taken and dropped, ERROR.KV_ORDER is set and the pointer advances.
-       The position at the pointer keeps its old data and counts as written,
-       so the line still becomes LOADED and the stream does not hang.
+     - The packet also waits until the line at the pointer is FREE, whatever
+       its ``dir``. Its 8 beats are then taken and dropped, ERROR.KV_ORDER is
+       set and the pointer advances. The position at the pointer keeps its old
+       data and counts as written, so the line still becomes LOADED and the
+       stream does not hang.
    * - TILE header while the open pass still expects QUERY packets
      - The beat is dropped and ERROR.SEQ is set. The open pass continues.
-   * - QUERY header with no tile pass open
+   * - QUERY header with no tile pass open, including one after the 512th
+       QUERY packet of a pass and before the next TILE header
      - The header beat is dropped and ERROR.SEQ is set. The next beat is
        decoded as a header.
    * - Kind 0 or 4 to 15
@@ -287,9 +294,9 @@ Decoder rules
      - ``aln_ready`` and ``bias_ready`` stay low. Everything already taken
        finishes, and results keep flowing.
 
-The first KV packet after a core reset has no predecessor and is written
-without a drain. A dropped KV packet does not change the ``dir`` that later
-packets are compared with.
+The ``dir`` of a KV packet is compared with that of the last KV packet written,
+and a dropped packet does not count. The first KV packet after a core reset has
+no predecessor and is written without a drain.
 
 A QUERY packet also waits while its entry in the query or gate buffer (16
 positions) is still in use, and state beats wait until their record slot has
@@ -325,8 +332,8 @@ Arithmetic
 The arithmetic is fixed-point and bit exact for each query and head. In the
 table ``>>>`` is an arithmetic shift right (a floor), ``>>`` is a shift of a
 non-negative value, ``round`` rounds to nearest with halves up, and
-``sat16`` and ``sat8`` saturate to the signed 16-bit and 8-bit ranges. Nothing
-else saturates or rounds.
+``sat16`` and ``sat8`` saturate to the signed 16-bit and 8-bit ranges. Apart
+from these and the limit on ``R``, nothing saturates or rounds.
 
 .. list-table:: Arithmetic per key j = 0 to 15 and element e = 0 to 31
    :header-rows: 1
@@ -338,7 +345,8 @@ else saturates or rounds.
      - ``S_j = sum over e of q[e] * k_j[e]``
      - 21-bit signed, -520,192 to 524,288
    * - Scaled score
-     - ``t_j = (S_j * 16714 + B_j * 11819) >>> 8``, formed in 36 bits
+     - ``t_j = (S_j * 16714 + B_j * 11819) >>> 8``, the sum before the shift
+       fits 35 bits signed
      - 27-bit signed, log2 units with 8 fraction bits
    * - Bias
      - ``B_j`` is the bias byte of key j in a row pass, 0 in a column pass
@@ -369,7 +377,7 @@ else saturates or rounds.
      - ``acc[e] = ((acc_old[e] * alpha) >>> 15) + sum over j of p_j * v_j[e]``
      - 28-bit signed
    * - Reciprocal (last tile)
-     - ``R = floor(2^40 / sum)``
+     - ``R = min(floor(2^40 / sum), 2^34 - 1)``
      - 34-bit unsigned
    * - Finish (last tile)
      - ``o[e] = 0`` when ``sum == 0``, else ``sat16((acc[e] * R) >>> 32)``
@@ -392,9 +400,16 @@ Otherwise the three come from the state record of the QUERY packet. A masked key
 cannot set the maximum and always has weight 0. A fully masked tile therefore
 leaves the state unchanged, and an axis whose keys are all masked ends with
 ``sum = 0`` and an output of 0. Whenever any key of the axis is unmasked the sum
-is at least 128, so ``R`` fits 34 bits. An axis is at most 512 tiles long, and
-within that length the sum stays below 2^21 and the accumulator fits 28 bits
-without saturation.
+is at least 128, so the limit on ``R`` acts only for a sum of 1 to 64, which
+only a record that the engine did not write can carry. An axis is at most 512
+tiles long, and within that length the sum stays below 2^21 and the accumulator
+fits 28 bits without saturation.
+
+The ``sat16`` of the finish can act in an ordinary stream, because the floors in
+the rescale can push ``acc / sum`` slightly past the range that exact arithmetic
+would give. The ``sat8`` of the gate never acts, because ``SIG_TABLE`` is at
+most 32,756, so the shifted product lies between -128 and 127. Note that the
+floor turns a small negative ``o[e]`` into -1.
 
 The tables are written by ``tools/gen_tables.py`` into ``rtl/gen``.
 
@@ -424,16 +439,17 @@ holds bits [256b+255:256b].
      - unused
      - 0 on output, ignored on input
 
-On input the engine takes ``m`` from bits [954:928] and ignores bits
-[959:955]. The arithmetic is defined for records that the engine wrote itself,
-so you should return each record unchanged with the next tile of its axis.
+On input the engine takes ``m`` from bits [954:928] and ignores bits [959:955]
+and [1023:960]. The arithmetic is defined only for records that the engine
+wrote itself, so you must return each record unchanged with the next tile of
+its axis.
 
 
 Result stream
 =============
 
-The engine returns results for every QUERY packet in the order of the packets,
-without headers.
+The engine returns results for every QUERY packet in the order in which the
+packets arrived, without headers.
 
 .. list-table:: Results per QUERY packet
    :header-rows: 1
@@ -449,7 +465,14 @@ without headers.
      - 4
      - The output vectors of heads 0 to 3 of the round, byte e = ``out[e]``
 
-A tile pass thus returns 8,192 beats, or 2,048 on a last tile.
+A tile pass thus returns 8,192 beats, or 2,048 on a last tile. The stream can
+deliver up to 2 beats every 3 cycles, well above the 16 beats per query slot
+that it needs.
+
+The latency from a QUERY packet to its results is not fixed, and on a last tile
+the finish and the gate add about 46 cycles. You should therefore time a tile
+pass with TILE_CYCLES. Distances between results at the port match it only
+between tile passes that return the same kind of result.
 
 
 Registers
@@ -475,14 +498,14 @@ and bits [1:0] are ignored.
      - CONTROL
      - RW
      - 0
-     - Bit 0 HOLD, other bits read 0
+     - Bit 0 HOLD
    * - 0x08
      - STATUS
      - RO
      - 0
-     - Bit 0 BUSY (a tile pass is open or a query is in flight), bit 1 DRAIN (a
-       KV packet of a new direction waits for all lines), bit 2 DIR (direction
-       of the open tile pass, or of the last one when none is open)
+     - Bit 0 BUSY, bit 1 DRAIN (a KV packet of a new direction waits for all
+       lines), bit 2 DIR (direction of the open tile pass, or of the last one
+       when none is open)
    * - 0x0C
      - ERROR
      - RW1C
@@ -511,8 +534,11 @@ and bits [1:0] are ignored.
      - 0
      - 32 bits with no effect on the engine
 
-Other addresses read 0 and ignore writes, as do writes to RO registers. No read
-has a side effect. The count behind TILE_CYCLES saturates at 0xFFFFFFFF. A
+Bits that the table does not name read 0 and ignore writes. Other addresses
+read 0 and ignore writes, as do writes to RO registers. No read has a side
+effect. STATUS.BUSY is high while a tile pass is open, while the decoder is
+inside a packet, or while a query that has been taken has not yet returned all
+its result beats. The count behind TILE_CYCLES saturates at 0xFFFFFFFF. A
 write of 1 to an ERROR bit clears it and a write of 0 has no effect. Only a core
 reset clears the counters.
 
@@ -557,7 +583,27 @@ pin, for scan only.
 No port accepts a transfer while the logic behind it is in reset. The stream
 ports close before the core logic enters reset and open one cycle after it
 leaves, and ``reg_ack`` stays low while either side of the register port is in
-reset.
+reset. At the ports this gives the windows below, where edges are counted from
+the first edge that samples the pin at its new level.
+
+.. list-table:: Port windows at a reset
+   :header-rows: 1
+
+   * - Reset
+     - Signals held low
+     - Window
+   * - ``rst_n``
+     - ``aln_ready``, ``bias_ready``, ``res_valid``
+     - From the 5th ``clk`` edge after ``rst_n`` falls through the 3rd ``clk``
+       edge after it rises
+   * - ``rst_n``
+     - ``reg_ack``
+     - From the 7th ``reg_clk`` edge after ``rst_n`` falls for as long as
+       ``rst_n`` is low
+   * - ``reg_rst_n``
+     - ``reg_ack``
+     - From the 5th ``reg_clk`` edge after ``reg_rst_n`` falls through the 1st
+       ``reg_clk`` edge after it rises
 
 Core reset
 ----------
@@ -601,13 +647,11 @@ Core reset
 
 Steps 1 to 4 take at most 8 ``clk`` and 4 ``reg_clk`` periods, 47.8 ns at
 0.980 ns and 47.5 ns at 0.943 ns. The core logic then stays in reset for at
-least the rest of the 64 ``clk`` periods plus the release path (at least 2
-``clk`` periods through the synchronizer and the reset flop), which is at least
-14.7 ns. That is longer than one ``reg_clk`` period,
-so the ``reg_clk`` domain samples the core acknowledge low at least once before
-it lifts the block, and an acknowledge from before the reset never reaches
-``reg_ack``. The control flops of every pipeline, including the partitions,
-reset in one cycle, and the partitions get their reset at most 2 cycles after
+least 16 ``clk`` cycles (15.1 ns at 0.943 ns). That is longer than one
+``reg_clk`` period, so the ``reg_clk`` domain samples the core acknowledge low
+at least once before it lifts the block, and a core acknowledge from before the
+reset cannot acknowledge an access after it. The control flops of every
+pipeline, including the partitions, reset in one cycle, and the partitions get their reset at most 2 cycles after
 the top logic. The 5 ``reg_clk`` periods cover the 4 periods of step 3 with one
 to spare.
 
@@ -642,13 +686,17 @@ Transfers in flight
      - Result beat offered and not yet taken
      - Withdrawn. ``res_valid`` falls in step 2 without ``res_ready``.
    * - ``rst_n``
-     - Register access requested and not yet acknowledged
-     - Carried out after the core leaves reset, then acknowledged. A read
-       returns the value after reset and a write takes effect after reset.
+     - Register access not acknowledged when the ``reg_clk`` domain blocks
+       (step 3)
+     - Carried out after the core leaves reset, again if it was carried out
+       before, then acknowledged. A read returns the value after reset and a
+       write takes effect after reset.
    * - ``rst_n``
-     - Register access already acknowledged
-     - Complete and not repeated. ``reg_ack`` falls at step 3 if ``reg_req`` is
-       still high, and the write's effect is reset with the register file.
+     - Register access acknowledged before step 3, which can be up to about
+       32 ns after ``rst_n`` falls
+     - Complete and not repeated, even if ``reg_req`` stays high. ``reg_ack``
+       falls at step 3, and the write's effect is reset with the register
+       file.
    * - ``rst_n``
      - Access raised in the first ``reg_clk`` cycle after the reset ends
      - Acknowledged after step 7, carried out once after the reset.
@@ -666,10 +714,15 @@ Transfers in flight
      - Each reset completes its own sequence in any order of assertion and
        release. The core logic enters reset only after ``reg_ack`` is held low.
 
+No access is carried out once the core has seen ``rst_n`` low. A write whose
+acknowledge comes before ``rst_n`` rises has therefore been cleared by the
+reset, and a write acknowledged after ``rst_n`` rises has taken effect.
+
 After a core reset the registers, the KV pointer and the line states are at
 their reset values, no tile pass is open and both bias buffers are empty, so the
 sequencer starts again with a first round that carries all its KV packets ahead
-of its queries.
+of its queries. A reset does not clear the K/V banks, so a result that reads a
+position not written since the reset is undefined.
 
 
 Partition ports
@@ -677,10 +730,11 @@ Partition ports
 
 The four ``attn_part`` copies are internal. Their ports are listed here because
 they are the boundary of the partition's own sign-off and testbench. Every input
-is registered at the port and every output comes from a flop. At the ``ld`` and
-``out`` ports ready is a registered permission: a word may be sent in cycle t
-only if ready was high in cycle t - 2 at the port, and the receiver drops ready
-while it still has room for 4 more words.
+is registered at the port except the static and test inputs (``part_id``,
+``test_mode``, ``scan_en`` and ``scan_in``), and every output comes from a flop.
+At the ``ld`` and ``out`` ports ready is a registered permission: a word may be
+sent in cycle t only if ready was high in cycle t - 2 at the port, and the
+receiver drops ready while it still has room for 4 more words.
 
 .. list-table:: ``attn_part`` ports
    :header-rows: 1
@@ -768,13 +822,16 @@ stream of the line's 16 vectors when b < 512, which is element ``b & 31`` of key
 ``b >> 5``. Stream word w is half ``w & 1`` of key ``w >> 1``. Bank data arrive
 one cycle after the registered step reaches the SRAM pins. The top issues the
 value phase of a query at least 48 cycles after the last step of its score
-phase. It writes a q or bias buffer only outside the window from the first
-score step that uses it to 8 cycles after the last one. It issues the scores of
-query n (slot n mod 4) only after every output word of query n - 4 has been
-received and the state words of query n have been sent.
+phase, keeps the last value steps of two queries at least 48 cycles apart, and
+starts a score phase at least 11 cycles after the last step of the one before.
+It writes a q or bias buffer only outside the window from the first score step
+that uses it to 8 cycles after the last one. It issues the scores of query n
+(slot n mod 4) only after every output word of query n - 4 has been received and
+the state words of query n have been sent.
 
 After the last value step the partition sends the record words 0 to 7 of the
-slot (kind 0), or on a last tile 4 output words (kind 1). Output word i holds
-``o[8i]`` to ``o[8i+7]`` at 16 bits each, with ``o[8i]`` in bits [15:0]. The
-slot takes new state words once its last word has been sent. The top combines
-record words 2b and 2b + 1 of partition H into result beat SbhH.
+slot (kind 0) from 30 cycles after that step, or on a last tile 4 output words
+(kind 1) from 62 cycles after it. Output word i holds ``o[8i]`` to ``o[8i+7]``
+at 16 bits each, with ``o[8i]`` in bits [15:0]. The slot takes new state words
+once its last word has been sent. The top combines record words 2b and 2b + 1 of
+partition H into result beat SbhH.

@@ -42,33 +42,40 @@ takes one head, so partition p runs head p in round 0 and head p + 4 in round 1.
 The four copies run in lock step on the same query position. The top
 (``attn_engine``) holds what all four share.
 
-.. list-table:: Levels (cell counts are estimates, resized from the first synthesis)
+.. list-table:: Levels
    :header-rows: 1
 
    * - Level
      - Module
      - Instances
-     - Own cells
+     - Own cells, estimate
+     - Own cells, first synthesis
      - Macros
    * - Partition
      - ``attn_part``
      - ``u_part0`` to ``u_part3``
      - 26,000 each
+     - 83,766 each
      - 4 fakeram_256x128 (K/V banks)
    * - Top
      - ``attn_engine``
      - 1
      - 15,000
+     - about 43,200
      - 1 fakeram_256x128 (pair bias), 2 fakeram7_64x256 (query and gate buffers)
 
-That is 119,000 cells and 19 macros.
+The engine thus holds about 378,000 cells and 19 macros, against the
+specification's estimate of 119,000 cells. Most of a partition's cells are in
+the four state slots, the value accumulator and the lane array.
 
-Each partition has ``LANES`` multiply-accumulate lanes. The planned width is 16.
-The legal values are 12 to 20 except 19, and the width is fixed after the first
-synthesis. A query needs 512 lane products per head for the scores (16 keys of
-32 elements) and 512 for the value update, so each half of a query slot takes
-``HALF = ceil(512 / LANES)`` cycles and a slot takes ``2 * HALF`` cycles. A
-round has 256 query positions and a tile pass has two rounds:
+Each partition has ``LANES`` multiply-accumulate lanes. The legal values are 12
+to 20 except 19, and the width is 16. The first synthesis gives 83,766 cells per
+partition at 16 lanes and 82,518 at 12, so a narrower array saves little, and
+the specification's throughput of 32,768 cycles a tile pass needs at least 16
+lanes (12 lanes give 44,032). A query needs 512 lane products per head for the
+scores (16 keys of 32 elements) and 512 for the value update, so each half of a
+query slot takes ``HALF = ceil(512 / LANES)`` cycles and a slot takes
+``2 * HALF`` cycles. A round has 256 query positions and a tile pass has two rounds:
 
 .. list-table:: Throughput by lane count
    :header-rows: 1
@@ -122,9 +129,10 @@ positions), and a wait of the stream costs the engine nothing.
 Two cases cost time. After a reset, and at every change between row and column
 passes, all 256 K/V packets of the new round (2,304 beats) come before its first
 query. At a change of direction they also wait until the last round of the old
-direction has finished reading the banks. The first tile pass of the new
-direction therefore starts about 2,400 cycles later than it would in steady
-state (estimate).
+direction has finished reading the banks. In the testbench the first tile
+pass of the new direction starts about 2,400 to 2,500 cycles later than it
+would in steady state (2,478 cycles after a row pass and 2,432 after a column
+pass).
 
 
 Partition units
@@ -203,13 +211,13 @@ Pair-bias bank
    tile, double-buffered by tile. For each query position the four heads' words
    go out one per cycle on a broadcast bus tagged by head. The path from the
    top's bias address register to the partition port flop has a fixed latency of
-   at most 6 cycles, because the score pipeline waits on it. The plan uses the
-   address register, the SRAM read, the read-data register, up to two stages in
-   the strip and the port flop, which is at most 5 cycles.
+   at most 6 cycles, because the score pipeline waits on it. The RTL takes 4
+   cycles, and an assertion in the top checks that latency.
 
 Output gate and result merge
-   The gate applies the sigmoid of the gate element to each output, one element
-   per cycle per partition. The result mux merges the four partitions' words into
+   The gate applies the sigmoid of the gate element to each output. It works on
+   one head at a time, 4 elements per cycle, which matches one element per cycle
+   per partition. The result mux merges the four partitions' words into
    the result stream in query order.
 
 Register port
@@ -315,9 +323,10 @@ Scan
 The design has full scan. Flops are swapped to scan flops, and chains are
 stitched by location with one clock domain per chain. Each partition has 4
 chains, the top's core logic has 3 and the ``reg_clk`` domain has 1, which gives
-20 chains at the top. No chain is longer than about 2,000 flops, so a load takes
-about 20 us at the 100 MHz shift clock. The chain mapping is listed in the
-integration notes.
+20 chains at the top. At the first synthesis a partition chain holds 2,445
+flops, and the top's 10,213 flops give about 3,400 flops on each of its core
+chains (estimate), so a load takes about 34 us at the 100 MHz shift clock. The
+chain mapping is listed in the integration notes.
 
 
 Floorplan
@@ -325,94 +334,99 @@ Floorplan
 
 The floorplan follows the data flow. The three streams enter at the north edge
 from the sequencer, the top's strip under the pins feeds the four partitions
-below it, and the results return to the same edge. The sizes below are first
-estimates, which are resized from the first synthesis. Utilization counts
-standard cells, taps and macros over the core area, as OpenROAD and the sign-off
-tools do, and the average cell area is taken as 0.11 um2 (estimate).
+below it, and the results return to the same edge. The sizes below come from
+the first synthesis. Utilization counts standard cells, taps and macros over
+the core area, as OpenROAD and the sign-off tools do.
 
 Partition
 ---------
 
-The partition core is sized for 53% utilization.
+The partition core is sized for 53% utilization at the height-to-width ratio
+of the first plan (190.08 / 84.24). Flops are counted at the size of their scan
+flops, which replace them before placement.
 
-.. list-table:: Partition size (estimate)
+.. list-table:: Partition size (first synthesis)
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
    * - Cell area
-     - 26,000 x 0.11 um2
-     - 2,860 um2
+     - 83,766 cells
+     - 9,866.8 um2
+   * - Scan flops
+     - growth of 9,780 flops
+     - 713.0 um2
    * - Macro area
      - 4 x 16.72 x 84.00 um
-     - 5,618 um2
-   * - Core area at 53%
-     - 8,478 um2 / 0.53
-     - 15,996 um2
+     - 5,617.9 um2
    * - Core
-     - 1,560 sites of 0.054 um by 704 rows of 0.270 um
-     - 84.24 x 190.08 um (16,012 um2)
+     - 2,165 sites of 0.054 um by 977 rows of 0.270 um
+     - 116.91 x 263.79 um (30,840 um2)
+   * - Die
+     - core with margins of 20 sites and 4 rows (1.08 um)
+     - 119.07 x 265.95 um
    * - Utilization
-     - 8,478 / 16,012
-     - 52.9%
+     - cells, scan flops, taps and macros over the core
+     - 52.86%
 
 Two banks are stacked on the west edge (MY, pins facing east) and two on the
-east edge (R0, pins facing west). Two stacked banks take 168 um of the
-190.08 um height, which leaves a band of 22 um along the north edge for the
-ports and the port registers. Between the bank columns a central column of
-84.24 - 2 x 16.72 = 50.8 um holds the lanes and the rotation network at its
-middle height, so every bank pin faces the logic that reads it. The partition
-has 496 signal pins, all on the north edge, on M5 at 0.144 um (three tracks),
-which takes 71.4 um of the 84.24 um edge. The clock pin is at the middle of the
-edge. The partition routes on M1 to M6.
+east edge (R0, pins facing west). The stacks take 172 um of the 263.79 um
+height with their halos and are centered in it, so the lanes between them lie
+close to the port band along the north edge. Between the bank columns a central
+column of about 83 um holds the lanes and the rotation network at its middle
+height, so every bank pin faces the logic that reads it. The partition has 496
+signal pins, all on the north edge, on M5 at 0.192 um (four tracks). The load,
+bias and test pins lie west of the clock pin at the middle of the edge, and the
+sequence and result pins east of it. The partition routes on M1 to M6.
 
 Top and outline
 ---------------
 
-A strip 54 um tall along the north edge holds the stream registers under their
-pins, the address generators, the two buffers side by side at its center
+A strip 62.64 um tall along the north edge holds the stream registers under
+their pins, the address generators, the two buffers side by side at its center
 (66.5 um wide and 46.8 um tall) and the output gate beside the gate buffer. The
-bias bank (84 um tall) stands at the north-west corner, in a column 22 um wide
+bias bank (84 um tall) stands at the north-west corner, in a column 21.6 um wide
 that runs down the west edge beside partition 0. That column also holds the
 register port, its synchronizers, the reset synchronizers and the clock entry.
-The partitions stand in a row under the strip, ports up, 10 um apart.
+The partitions stand in a row under the strip, ports up, 10.1 um apart.
 
-.. list-table:: Outline (estimate)
+.. list-table:: Outline (top floorplan from the first synthesis)
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
    * - Partition row
-     - 22 + 4 x 84.24 + 3 x 10 um
-     - 388.96 um
+     - 21.6 + 4 x 119.07 + 3 x 10.10 um
+     - 528.2 um
    * - Height
-     - 54 + 190.08 um
-     - 244.08 um
-   * - Outline with core margins
+     - 62.64 + 265.95 um
+     - 328.59 um
+   * - Outline with core margins of 2.16 um
      -
-     - 394 x 246 um, 1.60:1, long side north
+     - 532.66 x 332.91 um, 1.60:1, long side north
    * - Channels between partitions
      - specification's limit 12 um
-     - 10 um
+     - 10.10 um
    * - North pins
      - 646 pins at 0.48 um
-     - 309.6 um span, about 42 um from each corner
+     - 309.6 um span, 111.5 um from each corner
    * - Top cells and macros
-     - 15,000 x 0.11 + 1,404 + 2 x 1,556 um2
-     - 6,167 um2
+     - 5,989 + 1,404 + 2 x 1,556 um2
+     - 10,505 um2
    * - Top utilization
-     - 6,167 / (96,924 - 4 x 16,012) um2
-     - 19%
+     - 10,505 / (173,606 - 4 x 31,667) um2
+     - 22%
 
-The top is sized by the partition row and by the pin edge, not by its cells. Its
-low utilization leaves room for the buffers and pipeline stages of the spine,
-where about 650 stream pins fan out to four partitions and the results return to
-the same edge. The top routes on M1 to M7 and crosses the partitions on M7. M8
-and M9 carry power only. Each top-to-partition net goes from flop to flop in one
-cycle over at most about 250 um, and a bus that runs further gets a pipeline
-stage in the strip.
+The top is sized by the partition row and by the pin edge, not by its cells. The
+1.6:1 outline makes the strip 62.64 um tall, more than the 55.44 um that its
+buffers and cells need. Its low utilization leaves room for the buffers and
+pipeline stages of the spine, where about 650 stream pins fan out to four
+partitions and the results return to the same edge. The top routes on M1 to M7
+and crosses the partitions on M7. M8 and M9 carry power only. Each
+top-to-partition net goes from flop to flop in one cycle over at most about
+250 um, and a bus that runs further gets a pipeline stage in the strip.
 
 ``tools/check_floorplan`` checks the partition utilization, the channel widths
 and the outline ratio of a floorplan against these rules.
@@ -536,8 +550,8 @@ LVT is unrestricted. SLVT is limited to 32% of the cells at every level in both
 revisions. The base closure keeps SLVT well below that and reports slack at
 0.943 ns on every run, so the ECO rounds have room. The ECO rounds may add,
 resize, swap or move at most 5% of the instances in any partition or the top
-(about 1,300 per partition and 750 in the top, estimate), and the RTL, netlist
-function, floorplan, pins, power grid and clock tree stay frozen.
+(about 4,200 per partition and 2,200 in the top at the first synthesis), and the
+RTL, netlist function, floorplan, pins, power grid and clock tree stay frozen.
 
 
 Longest axis
