@@ -1,0 +1,50 @@
+# Top power grid
+
+set build $::env(TOP_BUILD)
+read_db $build/2_2_pins.odb
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2, M5 and M6 straps where the top's own cells stand, M7 across everything,
+# and M8 and M9 for the supply. The supply pins sit on M9, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the via cuts above M6 out, because pdngen's default arrays break the cut spacing of V6,
+# V7 (45 nm) and V8 (57 nm).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM grid
+# The SRAMs' supply pins run across them on M4 and meet the core grid's M5 straps.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram7_64x256} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# Partition grid
+# Each partition's M6 supply pins meet the M7 straps that cross it.
+define_pdn_grid -name partitions -macro -cells attn_part -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Check every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_3_pdn.odb

@@ -1,0 +1,80 @@
+# Top placement
+
+set script_dir [file dirname [info script]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+read_db $build/2_3_pdn.odb
+
+# Load timing at the slow corner
+source $script_dir/libraries.tcl
+read_liberty $::env(TOP_VIEWS)/attn_part_slow.lib
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set density 0.55
+
+# Place for timing
+# Leave out the routability mode, because its congestion estimate never reached its target here
+# and it took three times as long.
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+write_db $build/3_1_place_gp.odb
+
+# Stitch the chains by location
+source $script_dir/scan.tcl
+stitch_scan_chains
+
+# Buffer the ports and repair slew, load and long wires
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement -max_displacement {100 100}
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+report_design_area
+write_db $build/3_2_place.odb
+
+# Report timing at 0.980 ns
+estimate_parasitics -placement
+check_setup -verbose > $reports/place_check_setup.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input_pin fanout} -digits 1 > $reports/place_paths_980.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints_980.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+puts "place: at 980 ps, worst slack [format %.1f [sta::worst_slack -max]] ps,\
+  total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+
+# Report timing at 0.943 ns
+set ::env(CORE_PERIOD) 943
+read_sdc $::env(TOP_SDC)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input_pin fanout} -digits 1 > $reports/place_paths_943.rpt
+puts "place: at 943 ps, worst slack [format %.1f [sta::worst_slack -max]] ps,\
+  total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+
+# Report threshold mix
+set counts {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "place: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $counts L] \
+  [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+
+# Report congestion from a global route
+# Stop rip-up and reroute after ten rounds, because this route only measures congestion.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $reports/place_congestion.rpt
+
+# Draw the placement without the supply grid
+save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/place.png

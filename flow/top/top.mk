@@ -1,0 +1,84 @@
+# Engine top flow
+
+TOP_BUILD := build/top
+TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/attn_engine/base
+TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/asap7/attn_engine/base
+TOP_CONFIG := $(abspath flow/top/config.mk)
+TOP_SDC := constraints/attn_engine.sdc
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_OPENROAD := openroad -exit -no_splash -threads 4
+TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC)
+
+# Run one stage in a session of its own, with its log and its time
+TOP_RUN = rm -f $(TOP_BUILD)/logs/$(1).log; $(TOP_ENV) $(2) /usr/bin/time -f "$(1): %e s, %M kB" \
+  -o $(TOP_BUILD)/logs/$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log
+
+# Partition database, the latest of placed, floorplanned or synthesized
+PART_DB ?= $(firstword $(wildcard build/part/placed.odb build/part/pdn.odb build/part/pins.odb \
+  build/part/floorplan.odb))
+PART_SDC ?= constraints/attn_part.sdc
+
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv rtl/gen/*.sv)) rtl/part/attn_part.sv
+
+# Rewrite a stamp only when the hash of its inputs changes, so that each step follows content
+define top_stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out top-always,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place
+
+$(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_CONFIG) flow/top/synth_canonicalize.tcl flow/top/synth_report.tcl \
+    top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/views: $(PART_DB) $(PART_SDC) flow/top/abstract.tcl flow/top/libraries.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/attn_part.lef \
+    flow/top/floorplan.tcl flow/top/scan.tcl flow/top/pins.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/pdn: $(TOP_BUILD)/2_2_pins.odb flow/top/pdn.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_3_pdn.odb $(TOP_VIEWS)/attn_part_slow.lib $(TOP_SDC) \
+    flow/top/place.tcl flow/top/scan.tcl flow/top/libraries.tcl top-always
+	$(top_stamp)
+
+# Synthesis, with the partition as a black box
+top-synth: $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	sed -n '/^module attn_part/,/^);/p' rtl/part/attn_part.sv > $(TOP_BUILD)/attn_part_ports.sv
+	echo endmodule >> $(TOP_BUILD)/attn_part_ports.sv
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) clean_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) \
+	  $(TOP_ORFS_RESULTS)/1_2_yosys.v
+	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	tclsh flow/top/synth_report.tcl $(TOP_BUILD)/reports/synth_stat.txt > $(TOP_BUILD)/reports/synth_summary.txt
+	tail -1 $(TOP_BUILD)/reports/synth_summary.txt
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+
+# Partition abstract and timing models, one corner a session
+top-views: $(TOP_VIEWS)/attn_part.lef
+$(TOP_VIEWS)/attn_part.lef $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_fast.lib &: $(TOP_BUILD)/stamps/views
+	@test -n "$(PART_DB)" || { echo "top-views: no partition database under build/part"; exit 1; }
+	@mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
+	$(call TOP_RUN,views_slow,TOP_CORNER=slow PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl
+	$(call TOP_RUN,views_fast,TOP_CORNER=fast PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl
+
+# Floorplan, scan flops and pins
+top-floorplan: $(TOP_BUILD)/2_2_pins.odb
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/floorplan
+	@mkdir -p $(TOP_BUILD)/logs
+	$(call TOP_RUN,floorplan) flow/top/floorplan.tcl
+	$(call TOP_RUN,pins) flow/top/pins.tcl
+
+# Power grid
+top-pdn: $(TOP_BUILD)/2_3_pdn.odb
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/stamps/pdn
+	$(call TOP_RUN,pdn) flow/top/pdn.tcl
+
+# Global placement, scan chains, repair and reports
+top-place: $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/place
+	$(call TOP_RUN,place,QT_QPA_PLATFORM=offscreen) flow/top/place.tcl
