@@ -30,8 +30,8 @@ docs:
 
 # Sign-off of sources and bench
 bench:
-	$(SIGNOFF) run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-part
-	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-engine
+	$(SIGNOFF) run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench-part
+	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench-engine
 
 # Constraints and taps before routing, on the placed partition and the synthesized top
 early: early-part early-top

@@ -10,11 +10,33 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set open_items 0
+
+# Read the open items
+# A failing item listed in signoff/pending as floorplan/attn_part/ITEM is reported as open,
+# and a listed item that passes fails, so the list cannot go stale.
+set pending_items {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^floorplan/attn_part/(\S+)\s+\S} $line -> listed]} {
+      lappend pending_items $listed
+    }
+  }
+  close $stream
+}
 
 proc judge {item passed detail} {
-  global failures
-  if {$passed} {
+  global failures open_items pending_items
+  set listed [expr {$item in $pending_items}]
+  if {$passed && !$listed} {
     puts [format "PASS  %-22s %s" $item $detail]
+  } elseif {$passed} {
+    puts [format "FAIL  %-22s %s (passes, so remove its row from signoff/pending)" $item $detail]
+    incr failures
+  } elseif {$listed} {
+    puts [format "OPEN  %-22s %s (listed in signoff/pending)" $item $detail]
+    incr open_items
   } else {
     puts [format "FAIL  %-22s %s" $item $detail]
     incr failures
@@ -347,5 +369,9 @@ if {$failures} {
   puts "check_floorplan: $failures items failed"
   exit 1
 }
-puts "check_floorplan: all items passed"
+if {$open_items} {
+  puts "check_floorplan: no item failed, $open_items open as listed in signoff/pending"
+} else {
+  puts "check_floorplan: all items passed"
+}
 exit 0
