@@ -53,10 +53,15 @@ module attn_reciprocal (
   // Saturate quotients that need more than 34 bits
   always_ff @(posedge clk) begin
     if (busy && bit_index == 6'd0) begin
-      if (quotient[39:33] != 7'd0) begin
-        reciprocal[34*held_buffer+:34] <= '1;
-      end else begin
-        reciprocal[34*held_buffer+:34] <= {quotient[32:0], !difference[33]};
+      // Write through a constant index, because Verilator misreads the Yosys form of a variable part-select.
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (held_buffer == 1'(buffer)) begin
+          if (quotient[39:33] != 7'd0) begin
+            reciprocal[34*buffer+:34] <= '1;
+          end else begin
+            reciprocal[34*buffer+:34] <= {quotient[32:0], !difference[33]};
+          end
+        end
       end
       sum_zero[held_buffer] <= held_divisor == 32'd0;
     end

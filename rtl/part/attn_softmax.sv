@@ -173,7 +173,12 @@ module attn_softmax (
   always_ff @(posedge clk) begin
     if (exponent_valid) begin
       if (exponent_index == 5'd0) begin
-        alpha[16*context_slot+:16] <= exponent;
+        // Write through a constant index, because Verilator misreads the Yosys form of a variable part-select.
+        for (int slot = 0; slot < 4; slot++) begin
+          if (context_slot == 2'(slot)) begin
+            alpha[16*slot+:16] <= exponent;
+          end
+        end
       end else begin
         weight_sum <= ((exponent_index == 5'd1) ? 12'd0 : weight_sum) + 12'(weight);
       end

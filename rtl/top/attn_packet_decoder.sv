@@ -301,7 +301,12 @@ module attn_packet_decoder (
       tile_dir[tile_write_pointer] <= header[4];
       tile_first[tile_write_pointer] <= header[5];
       tile_last[tile_write_pointer] <= header[6];
-      tile_mask[16*tile_write_pointer+:16] <= header[31:16];
+      // Write through a constant index, because Verilator misreads the Yosys form of a variable part-select.
+      for (int tile = 0; tile < 2; tile++) begin
+        if (tile_write_pointer == 1'(tile)) begin
+          tile_mask[16*tile+:16] <= header[31:16];
+        end
+      end
     end
   end
 

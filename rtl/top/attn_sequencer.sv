@@ -173,7 +173,14 @@ module attn_sequencer #(
       step_win_bank[2*i+:2] = bank;
       if (current.valid && word_needed[i]) begin
         step_rd_en[bank] = 1'b1;
-        step_rd_addr[8*bank+:8] = {half_pv, row, column};
+
+        // Write the address byte through a constant index, because Verilator misreads the
+        // negative-offset select that Yosys writes for a variable part-select.
+        for (int b = 0; b < 4; b++) begin
+          if (bank == 2'(b)) begin
+            step_rd_addr[8*b+:8] = {half_pv, row, column};
+          end
+        end
       end
     end
   end
