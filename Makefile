@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci tables-check model-test docs bench mutants early early-part early-top
 
@@ -43,7 +43,10 @@ early-top: build/top/1_synth.v build/top/views/attn_part.lef
 	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --early build/top/1_synth.v --out build/signoff/early-top
 
 # Continuous integration
-ci: tables-check model-test docs bench part-ci early
+# The bench and mutants (8 threads) run beside the partition flow (4 threads).
+ci: tables-check model-test docs
+	$(MAKE) --no-print-directory -j2 bench part-ci
+	$(MAKE) --no-print-directory early
 
 mutants:
 	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-engine
