@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. Timing is at the slow
+corner with 5% derates and the specification's uncertainties, against 0.980 ns, with ideal
+clocks before the clock tree. Overflow is from the global-route estimate after placement. Area is
+standard cells plus macros from synthesis. The records beside this table give the causes and fixes.
+
+=================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
+Run                Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC      Area (um2)  Record
+=================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
+trial synthesis 1  attn_part    synthesis         n/a       n/a       n/a        n/a         n/a      21,000      part-trial-synthesis.rst
+trial place 1      attn_part    global placement  -540.6    -54,032   not run    1,025       not run  21,000      part-place.rst
+trial synthesis 2  attn_part    synthesis         n/a       n/a       n/a        n/a         n/a      15,371      part-trial-synthesis.rst
+12 lanes           attn_part    synthesis         n/a       n/a       n/a        n/a         n/a      15,241      part-trial-synthesis.rst
+place 2            attn_part    placement         -42.9     -9,691.6  not run    not run     not run  15,371      part-place.rst
+place 3            attn_part    placement         -33.8     -254.5    +38.9      6           not run  15,371      part-place.rst
+place 1            attn_engine  placement         -259.9    -4,319.0  not run    see record  not run  10,400      top-place.rst
+bench 1            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
+bench 2            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
+mutants 1          attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         mutants-part-select.rst
+mutants 2          attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         mutants-part-select.rst
+=================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
+
+Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
+8.04% of tiles); that of place 3 is the count of overflowing global-route edges. The top's area
+excludes the four partitions.
