@@ -15,6 +15,7 @@ trial synthesis 2  attn_part    synthesis         n/a       n/a       n/a       
 12 lanes           attn_part    synthesis         n/a       n/a       n/a        n/a         n/a      15,241      part-trial-synthesis.rst
 place 2            attn_part    placement         -42.9     -9,691.6  not run    not run     not run  15,371      part-place.rst
 place 3            attn_part    placement         -33.8     -254.5    +38.9      6           not run  15,371      part-place.rst
+place 4 (CI)       attn_part    placement         +4.2      0         not run    3           not run  15,360      part-place.rst
 place 1            attn_engine  placement         -259.9    -4,319.0  not run    see record  not run  10,400      top-place.rst
 bench 1            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
 bench 2            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst

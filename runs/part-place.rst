@@ -18,6 +18,7 @@ run                  WNS 0.980    TNS 0.980    WNS 0.943
 first RTL            -540.6 ps    -54,032 ps
 reworked RTL         -42.9 ps     -9,691.6 ps  -65.1 ps
 with scan_en path    -33.8 ps     -254.5 ps    -70.8 ps
+constant indices     +4.2 ps      0 ps         -32.8 ps
 ===================  ===========  ===========  ===========
 
 Cause and fix
@@ -45,6 +46,18 @@ overflows on M5 and M3 at the top corner of the north-east bank.
 
 SLVT share: 22.9% of placed cells (19,191 of 83,950, counted from the placed
 database).
+
+The last row is the clean CI run at commit ``1c877a3`` (``make part-ci``, 1,579 s),
+after four indexed assignments were rewritten through constant indices (see the mutant
+record). Synthesis gave 83,677 cells; placed, 86,202 instances at 52.93% utilization,
+22.9% SLVT (18,923 of 82,614 cells), and 3 global-route overflows::
+
+   global placement: wns 7.5 ps, tns 0.0 ps
+   placed 0.980 ns: wns 4.2 ps, tns 0.0 ps
+   placed 0.943 ns: wns -32.8 ps, tns -276.2 ps
+
+The worst path at 0.943 ns runs from the state update's counter into its operand
+select (``u_update/count[5]`` to ``u_update/operand_value[0][4]``).
 
 What is open
 ------------

@@ -20,21 +20,20 @@ the north edge, the four partitions in a row below it.*
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full size; neither is
-routed. The RTL is not frozen. Bench and mutant figures come from commit `bf5d260`; placement figures come
-from the flow at commit `e84c251`, whose RTL differs from `bf5d260` only in how four indexed
-assignments are written.
+routed. The RTL is not frozen. Bench and mutant figures come from commit `bf5d260`; partition placement figures
+come from a clean CI run at commit `1c877a3`, and the top's from the flow at commit `e84c251`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` under `make bench` |
-| Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS -33.8 ps, TNS -254.5 ps after placement | `make part-place`, runs/part-place.rst |
+| Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS +4.2 ps, TNS 0 after placement (ideal clock) | `make part-ci` at `1c877a3`, runs/part-place.rst |
 | Core clock 0.980 ns, top | WNS -259.9 ps, TNS -4,319 ps after placement | `make top-place`, runs/top-place.rst |
-| 0.943 ns (ECO revision), reported beside it | partition -70.8 ps, top -296.9 ps | same runs |
-| Partition utilization 53% | 53.20% placed (52.86% at floorplan) | `make part-check` |
+| 0.943 ns (ECO revision), reported beside it | partition -32.8 ps, top -296.9 ps | same runs |
+| Partition utilization 53% | 52.93% placed | `make part-check` at `1c877a3` |
 | Outline 1.6:1, long side north | 532.66 x 332.91 um (1.600) | `make top-floorplan` |
 | Channels between partitions at most 12 um | 10.10 um | `make top-floorplan` |
-| SLVT at most 32% of cells | partition 22.9%, top 21.8% of placed cells | placed databases |
-| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,766, top 43,199 synthesized | `make part-synth`, `make top-synth` |
+| SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 21.8% of placed cells | placed databases |
+| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,199 synthesized | `make part-synth`, `make top-synth` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 19 of 20 (95%); three survivors | `make mutants` at `bf5d260` |
 | Scan chains of at most about 2,000 flops | 4 chains of 2,445 in the partition | `make part-check` |
@@ -42,9 +41,9 @@ assignments are written.
 
 ## What is open
 
-- Timing after placement misses 0.980 ns at the top by 260 ps and in the partition by 34 ps; the
-  worst partition paths are in the state update's multiplier stage.
-- The partition synthesizes to 83,766 cells against the planned 26,000 and the specification's
+- The partition meets 0.980 ns after placement with an ideal clock (+4.2 ps) and misses 0.943 ns
+  by 32.8 ps in the state update's operand select; the top misses 0.980 ns after placement.
+- The partition synthesizes to 83,677 cells against the planned 26,000 and the specification's
   52,000 (1.5 times allowed), and the top to 43,199 against 15,000 planned and 30,000 in the
   specification. The four state records, the value accumulator and the result buffers dominate.
 - Three mutants survive the bench: a misordered K/V packet written instead of dropped
