@@ -871,6 +871,17 @@ module attn_tb;
     u_builder.hook_after_query[u_builder.data_key(tile, 1, 200, 0)] = 1;
     u_builder.hook_after_query[u_builder.data_key(tile, 1, 255, 0)] = 1;
     u_builder.misordered_kv = u_builder.data_key(tile, 1, 16 * 5 + 3, 0);
+
+    // Give the kept and the dropped K/V of (5, 3) the top score of one query each in round 1, so that any
+    // beat of the dropped packet that reaches the banks changes a result
+    for (int h = 0; h < 4; h++) begin
+      u_builder.fixed_key[u_builder.data_key(tile, 0, 16 * 5 + 3, h)] = {32{8'h80}};
+      u_builder.fixed_value[u_builder.data_key(tile, 0, 16 * 5 + 3, h)] = {32{8'h64}};
+      u_builder.fixed_key[u_builder.data_key(tile, 1, 16 * 5 + 3, h)] = {32{8'h7F}};
+      u_builder.fixed_value[u_builder.data_key(tile, 1, 16 * 5 + 3, h)] = {32{8'h9C}};
+      u_builder.fixed_query[u_builder.data_key(tile, 1, 16 * 5 + 3, h)] = {32{8'h7F}};
+      u_builder.fixed_query[u_builder.data_key(tile, 1, 16 * 5 + 4, h)] = {32{8'h80}};
+    end
     start_play(tile, tile);
     wait_queries(tile, 140);
     u_host.expect_value(ADDR_ERROR, ERROR_KIND | ERROR_SEQ | ERROR_KV_ORDER, 32'hFFFFFFFF, "ERROR in the tile");

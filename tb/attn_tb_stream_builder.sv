@@ -188,12 +188,12 @@ module attn_tb_stream_builder (
   endfunction
 
   // Queue beats, keeping the queue short
-  task automatic send(beat_t value, int tag);
+  task automatic send(beat_t value, int tag, int gap = 0);
     while (attn_tb.u_aln.pending() > queue_limit && !aborted) begin
       @(posedge clk);
     end
     if (!aborted) begin
-      attn_tb.u_aln.push(value, tag);
+      attn_tb.u_aln.push(value, tag, gap);
     end
   endtask
 
@@ -259,11 +259,13 @@ module attn_tb_stream_builder (
     header[11:8] = 4'(line);
     header[15:12] = wrong ? 4'(position + 1) : 4'(position);
     send(header, tag);
+
+    // Leave idle cycles inside a misordered packet, because its drop must last through them
     for (int h = 0; h < 4; h++) begin
-      send(keys[h], 0);
+      send(keys[h], 0, wrong ? 1 + h % 2 : 0);
     end
     for (int h = 0; h < 4; h++) begin
-      send(values[h], 0);
+      send(values[h], 0, wrong ? 1 + h % 2 : 0);
     end
 
     // Update the bank model unless the packet is dropped

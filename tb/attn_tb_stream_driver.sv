@@ -14,6 +14,7 @@ module attn_tb_stream_driver #(
   typedef struct packed {
     bit [WIDTH-1:0] data;
     int             tag;
+    int             gap;
   } item_t;
 
   item_t items [$];
@@ -41,10 +42,12 @@ module attn_tb_stream_driver #(
   longint tag_stall_offered [int];
   longint tag_stall_taken [int];
 
-  function automatic void push(bit [WIDTH-1:0] value, int tag);
+  // Queue a beat, with an optional number of idle cycles ahead of it
+  function automatic void push(bit [WIDTH-1:0] value, int tag, int gap = 0);
     item_t item;
     item.data = value;
     item.tag = tag;
+    item.gap = gap;
     items.push_back(item);
   endfunction
 
@@ -103,6 +106,12 @@ module attn_tb_stream_driver #(
         valid <= valid;
       end else if (valid && !seen_ready && !replace) begin
         valid <= 1'b1;
+      end else if (items.size() > 0 && !paused && items[0].gap > 0) begin
+        item_t waiting;
+        waiting = items[0];
+        waiting.gap--;
+        items[0] = waiting;
+        valid <= 1'b0;
       end else if (items.size() > 0 && !paused && (next_random(random_state) % 100) >= gap_percent) begin
         valid <= 1'b1;
         data <= items[0].data;
