@@ -35,7 +35,7 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow at com
 | SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 21.8% of placed cells | placed databases |
 | Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,199 synthesized | `make part-synth`, `make top-synth` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 19 of 20 (95%); three survivors | `make mutants` at `bf5d260` |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` with the bench of the next commit |
 | Scan chains of at most about 2,000 flops | 4 chains of 2,445 in the partition | `make part-check` |
 | Routing, DRC, LVS, IR drop, power, hold at the fast corner | not run yet | |
 
@@ -46,10 +46,12 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow at com
 - The partition synthesizes to 83,677 cells against the planned 26,000 and the specification's
   52,000 (1.5 times allowed), and the top to 43,199 against 15,000 planned and 30,000 in the
   specification. The four state records, the value accumulator and the result buffers dominate.
-- Three mutants survive the bench: a misordered K/V packet written instead of dropped
-  (`attn_packet_decoder.sv:205`), an inverted gate-ready value in the result stage
-  (`attn_result_stage.sv:164`) and a stuck product-valid in the output gate
-  (`attn_output_gate.sv:88`). They need sharper tests.
+- Two mutants survive the bench. An inverted gate-ready value in the result stage
+  (`attn_result_stage.sv:164`) only delays an output beat by a cycle under backpressure, which the
+  specification leaves free; a bounded check of the result stage showed that delay. A stuck
+  product-valid in the output gate (`attn_output_gate.sv:88`) only differs after a reset shorter
+  than the gate pipeline, which the specification's minimum reset rules out; a bounded check of 22
+  steps found no difference, and the unbounded proof did not finish.
 - Verilator 5.046 misplaces data in the negative-offset indexed part-select that Yosys writes for
   an assignment to a part-select with a signal index. The RTL writes such assignments through
   constant indices, so the RTL as Yosys reads it simulates like the RTL.
