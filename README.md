@@ -35,7 +35,7 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow at com
 | SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 21.8% of placed cells | placed databases |
 | Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,199 synthesized | `make part-synth`, `make top-synth` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` with the bench of the next commit |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` at `7b9ddfa` |
 | Scan chains of at most about 2,000 flops | 4 chains of 2,445 in the partition | `make part-check` |
 | Routing, DRC, LVS, IR drop, power, hold at the fast corner | not run yet | |
 
