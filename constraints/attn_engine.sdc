@@ -52,7 +52,7 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Core clock reference
+# Clock references for the port budgets
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
@@ -130,12 +130,12 @@ if {$mode eq "flow"} {
 # Chains 0 to 18 run on clk and chain 19 on reg_clk. Give each scan port 10% of its clock
 # outside, because a chain of the top's own flops can end across the block from its pin, and
 # the tester's shift timing is loose.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
-  scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-  scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_clock -max [expr {0.10 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.10 * $core_period}] $core_scan_outputs

@@ -38,3 +38,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplanning; the RTL passes the partitions' chains through and ties the top's own scan_out low"
+
+# Port budgets beyond the specification's
+# Ready outputs leave half the period to the sequencer's logic; scan ports take a tenth of
+# their clock's period; the streams keep their functional budgets in shift.
+[[timing.port]]
+name = ["aln_valid", "aln_data*"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["bias_valid", "bias_data*"]
+modes = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["res_valid", "res_data*"]
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*", "aln_ready", "bias_ready"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["res_ready"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2

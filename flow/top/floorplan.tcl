@@ -79,14 +79,16 @@ if {$channel > 12.0} {
 }
 
 # West column
-# Leave about one channel east of the bias bank, for the bank pins below the strip to rise into it.
+# Leave half a channel east of the bias bank, so that the bank's pins below the strip can rise
+# into it.
 set column_min [expr {$bank_w + $channel_min / 2}]
 
 # Strip height
-# The strip holds the buffers with 16 rows above them for the port registers and 16 rows below
-# them for the wires into the partitions' north-edge ports, or the top's own cells at 25% density
-# if they need more.
-set buffer_gap [expr {16 * $row_h}]
+# The strip holds the buffers with 50 rows (13.5 um) above and below them, or the top's own cells
+# at 25% density if they need more. Over the buffers only M6 runs east to west, so these rows
+# carry the rest of the streams' traffic across the middle of the block. With 16 rows the global
+# route overflowed by about 140 horizontal tracks in every column across the buffers.
+set buffer_gap [expr {50 * $row_h}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -131,8 +133,8 @@ foreach inst $partitions {
 set column_w [expr {$row_x - $margin}]
 
 # Place the bias bank
-# Mirror the bank about its vertical axis, so that its pins face east, and stand it flush with
-# the north-west corner.
+# Mirror the bank about its vertical axis, so that its pins face east, and stand it in the
+# north-west corner.
 set bank_y [snap_down [expr {$core_y1 - $bank_h}] $macro_y_grid]
 place_macro -macro_name [$bias_bank getName] -location [list $margin $bank_y] -orientation MY -exact
 

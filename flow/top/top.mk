@@ -10,7 +10,8 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_OPENROAD := openroad -exit -no_splash -threads 4
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC)
 
-# Run one stage in a session of its own, with its log and its time
+# Run one stage in a session of its own, with its log and its time. A stage that fails removes
+# its database, because its script saves it before the reports.
 TOP_RUN = rm -f $(TOP_BUILD)/logs/$(1).log; $(TOP_ENV) $(2) /usr/bin/time -f "$(1): %e s, %M kB" \
   -o $(TOP_BUILD)/logs/$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log
 
@@ -60,25 +61,29 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 
 # Partition abstract and timing models, one corner a session
 top-views: $(TOP_VIEWS)/attn_part.lef
-$(TOP_VIEWS)/attn_part.lef $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_fast.lib &: $(TOP_BUILD)/stamps/views
+$(TOP_VIEWS)/attn_part.lef $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_typical.lib $(TOP_VIEWS)/attn_part_fast.lib &: $(TOP_BUILD)/stamps/views
 	@test -n "$(PART_DB)" || { echo "top-views: no partition database under build/part"; exit 1; }
 	@mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
-	$(call TOP_RUN,views_slow,TOP_CORNER=slow PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl
-	$(call TOP_RUN,views_fast,TOP_CORNER=fast PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl
+	$(call TOP_RUN,views_slow,TOP_CORNER=slow PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
+	$(call TOP_RUN,views_fast,TOP_CORNER=fast PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
+	$(call TOP_RUN,views_typical,TOP_CORNER=typical PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
 
 # Floorplan, scan flops and pins
 top-floorplan: $(TOP_BUILD)/2_2_pins.odb
 $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/stamps/floorplan
 	@mkdir -p $(TOP_BUILD)/logs
 	$(call TOP_RUN,floorplan) flow/top/floorplan.tcl
-	$(call TOP_RUN,pins) flow/top/pins.tcl
+	$(call TOP_RUN,pins) flow/top/pins.tcl || { rm -f $@; exit 1; }
 
 # Power grid
 top-pdn: $(TOP_BUILD)/2_3_pdn.odb
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/stamps/pdn
-	$(call TOP_RUN,pdn) flow/top/pdn.tcl
+	$(call TOP_RUN,pdn) flow/top/pdn.tcl || { rm -f $@; exit 1; }
 
 # Global placement, scan chains, repair and reports
 top-place: $(TOP_BUILD)/3_2_place.odb
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/place
-	$(call TOP_RUN,place,QT_QPA_PLATFORM=offscreen) flow/top/place.tcl
+	$(call TOP_RUN,place,QT_QPA_PLATFORM=offscreen) flow/top/place.tcl || { rm -f $@; exit 1; }
