@@ -20,7 +20,7 @@ to east:
 #. ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[255]``
 
 These 646 pins are on M5 at a 0.48 um pitch and centered on the edge. The first
-and last pin centers are 309.6 um apart, which leaves about 111.5 um to each
+and last pin centers are 309.6 um apart, which leaves about 120.6 um to each
 corner of the outline.
 
 The register port, the clocks, the resets and the scan pins are on the west
@@ -164,9 +164,9 @@ connections, and the top's straps run on M8 (horizontal) and M9 (vertical).
 
 The engine is fed on its M9 straps at a regular array of points with a 40 um
 pitch in both directions, centered on the block. VDD and VSS alternate in a
-checkerboard. For the first floorplan's outline that is 13 columns at
-x = 26.3 + 40i um (i = 0 to 12) and 8 rows at y = 26.5 + 40j um (j = 0 to 7),
-from the south-west corner, with VDD where i + j is even and VSS where it is odd, 52
+checkerboard. For the outline of 550.80 x 344.25 um that is 14 columns at
+x = 15.4 + 40i um (i = 0 to 13) and 9 rows at y = 12.1 + 40j um (j = 0 to 8),
+from the south-west corner, with VDD where i + j is even and VSS where it is odd, 63
 points each. The chip must provide a bump or an upper-level strap at every
 point. The positions follow the final outline in the LEF.
 
@@ -218,6 +218,6 @@ Twelve engines
 The chip carries twelve engines, each a placement of the same views. Each has
 its own sequencer on its north edge, its own register port, clocks, resets and
 20 scan chains, and its own feed points. Per chip that is 228 macros and about
-4.5 million cells and 2.13 mm2 of engine area (estimates from the first
+4.5 million cells and 2.28 mm2 of engine area (estimates from the first
 synthesis and floorplan). The engines share nothing inside, so their registers
 and streams are independent.

@@ -383,10 +383,10 @@ sequence and result pins east of it. The partition routes on M1 to M6.
 Top and outline
 ---------------
 
-A strip 62.64 um tall along the north edge holds the stream registers under
+A strip 73.98 um tall along the north edge holds the stream registers under
 their pins, the address generators, the two buffers side by side at its center
 (66.5 um wide and 46.8 um tall) and the output gate beside the gate buffer. The
-bias bank (84 um tall) stands at the north-west corner, in a column 21.6 um wide
+bias bank (84 um tall) stands at the north-west corner, in a column 39.74 um wide
 that runs down the west edge beside partition 0. That column also holds the
 register port, its synchronizers, the reset synchronizers and the clock entry.
 The partitions stand in a row under the strip, ports up, 10.1 um apart.
@@ -398,30 +398,32 @@ The partitions stand in a row under the strip, ports up, 10.1 um apart.
      - Derivation
      - Value
    * - Partition row
-     - 21.6 + 4 x 119.07 + 3 x 10.10 um
-     - 528.2 um
+     - 39.74 + 4 x 119.07 + 3 x 10.10 um
+     - 546.32 um
    * - Height
-     - 62.64 + 265.95 um
-     - 328.59 um
+     - 73.98 + 265.95 um
+     - 339.93 um
    * - Outline with core margins of 2.16 um
      -
-     - 532.66 x 332.91 um, 1.60:1, long side north
+     - 550.80 x 344.25 um, 1.60:1, long side north
    * - Channels between partitions
      - specification's limit 12 um
      - 10.10 um
    * - North pins
      - 646 pins at 0.48 um
-     - 309.6 um span, 111.5 um from each corner
+     - 309.6 um span, 120.6 um from each corner
    * - Top cells and macros
-     - 5,989 + 1,404 + 2 x 1,556 um2
-     - 10,505 um2
+     - 5,983 + 1,404 + 2 x 1,556 um2
+     - 10,499 um2
    * - Top utilization
-     - 10,505 / (173,606 - 4 x 31,667) um2
-     - 22%
+     - 10,499 / (185,765 - 4 x 31,667) um2
+     - 17%
 
-The top is sized by the partition row and by the pin edge, not by its cells. The
-1.6:1 outline makes the strip 62.64 um tall, more than the 55.44 um that its
-buffers and cells need. Its low utilization leaves room for the buffers and
+The top is sized by the partition row and by its own cells. The strip is 73.98 um
+tall, derived from the synthesized area of the top's cells (73.8 um needed), and
+the west column is widened to 39.74 um to keep the outline at 1.6:1. A first
+floorplan with a 62.64 um strip overflowed global routing above the partitions
+and missed 0.980 ns by 260 ps after placement. Its low utilization leaves room for the buffers and
 pipeline stages of the spine, where about 650 stream pins fan out to four
 partitions and the results return to the same edge. The top routes on M1 to M7
 and crosses the partitions on M7. M8 and M9 carry power only. Each

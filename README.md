@@ -21,28 +21,28 @@ the north edge, the four partitions in a row below it.*
 
 The design is not signed off. Both levels are synthesized and placed at full size; neither is
 routed. The RTL is not frozen. Bench and mutant figures come from commit `bf5d260`; partition placement figures
-come from a clean CI run at commit `1c877a3`, and the top's from the flow at commit `e84c251`.
+come from a clean CI run at commit `1c877a3`, and the top's from the flow files committed at `164633a`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` under `make bench` |
 | Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS +4.2 ps, TNS 0 after placement (ideal clock) | `make part-ci` at `1c877a3`, runs/part-place.rst |
-| Core clock 0.980 ns, top | WNS -259.9 ps, TNS -4,319 ps after placement | `make top-place`, runs/top-place.rst |
-| 0.943 ns (ECO revision), reported beside it | partition -32.8 ps, top -296.9 ps | same runs |
+| Core clock 0.980 ns, top | WNS +1.4 ps, TNS 0 after placement (ideal clock) | `make top-place` with the flow of `164633a`, runs/top-place.rst |
+| 0.943 ns (ECO revision), reported beside it | partition -32.8 ps, top -35.6 ps | same runs |
 | Partition utilization 53% | 52.93% placed | `make part-check` at `1c877a3` |
-| Outline 1.6:1, long side north | 532.66 x 332.91 um (1.600) | `make top-floorplan` |
+| Outline 1.6:1, long side north | 550.80 x 344.25 um (1.600) | `make top-floorplan` |
 | Channels between partitions at most 12 um | 10.10 um | `make top-floorplan` |
-| SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 21.8% of placed cells | placed databases |
+| SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 19.5% of placed cells | placed databases |
 | Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,199 synthesized | `make part-synth`, `make top-synth` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` at `7b9ddfa` |
-| Scan chains of at most about 2,000 flops | 4 chains of 2,445 in the partition | `make part-check` |
+| Scan chains of at most about 2,000 flops | partition 4 chains of 2,445; top 3 clk chains of 3,372 and one reg_clk chain of 96 | `make part-check`, `make top-place` |
 | Routing, DRC, LVS, IR drop, power, hold at the fast corner | not run yet | |
 
 ## What is open
 
-- The partition meets 0.980 ns after placement with an ideal clock (+4.2 ps) and misses 0.943 ns
-  by 32.8 ps in the state update's operand select; the top misses 0.980 ns after placement.
+- Both levels meet 0.980 ns after placement with an ideal clock (partition +4.2 ps, top +1.4 ps)
+  and miss 0.943 ns (partition -32.8 ps in the state update's operand select, top -35.6 ps).
 - The partition synthesizes to 83,677 cells against the planned 26,000 and the specification's
   52,000 (1.5 times allowed), and the top to 43,199 against 15,000 planned and 30,000 in the
   specification. The four state records, the value accumulator and the result buffers dominate.
@@ -55,8 +55,8 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow at com
 - Verilator 5.046 misplaces data in the negative-offset indexed part-select that Yosys writes for
   an assignment to a part-select with a signal index. The RTL writes such assignments through
   constant indices, so the RTL as Yosys reads it simulates like the RTL.
-- The partition's four scan chains hold 2,445 flops each; a fifth chain needs a scan port at both
-  levels.
+- The partition's four scan chains hold 2,445 flops each and the top's three clk chains 3,372; more
+  chains need more scan ports at both levels.
 - The flow's own SDC mode (scan_en and test_mode free) carries a multicycle path on scan_en in
   the partition and a false path from scan_en and test_mode at the top; no proof or assertion
   stands behind them yet. Sign-off modes hold both inputs by case analysis instead.
