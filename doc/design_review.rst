@@ -54,7 +54,7 @@ First round
        bits to the lowest score.
      - Serious
      - 21-bit score before scaling.
-     - ``+test=directed``, extreme q and k against the model
+     - ``+test=arith``, extreme q and k against the model
    * - R5
      - 17 exponentials per query at one per 4 cycles take 68 cycles of a
        64-cycle slot (34,816 cycles per tile pass), and a 20-lane slot is only
@@ -70,7 +70,7 @@ First round
      - Serious
      - A 16-bit key mask in the tile header. A masked key gets the lowest score
        and weight 0.
-     - ``+test=directed``, partial row and column tiles against the model
+     - ``+test=arith``, partial row and column tiles against the model
    * - R7
      - The grid is frozen for the 1.06 GHz revision, whose logic draws about 4%
        more. A partition at 0.99% and a top at 1.95% at the base clock would
@@ -88,7 +88,7 @@ First round
        is carried out again after the reset and only then acknowledged, and no
        read has a side effect (completed by S3 and S4).
      - ``+test=resets``, a core reset in each cycle of a register transfer and
-       an access in the first cycle after each reset, ``+test=registers``
+       an access in the first cycle after each reset, ``+test=errors``
    * - R9
      - The partition row was 22 + 4 x 86 + 3 x 10 = 396 um in a 394 um outline.
        The area formula gives 15,996 um2, not 16,300, and 86 x 190 um is 51.9%
@@ -104,7 +104,7 @@ First round
      - Minor
      - A packet whose place in the stream is wrong is dropped, sets
        ERROR.KV_ORDER and still counts as written (refined by S1).
-     - ``+test=malformed``
+     - ``+test=errors``
    * - R11
      - At 19 lanes and offset 95 the lanes need bytes 95 to 113, three words,
        but the window holds two.
@@ -132,14 +132,16 @@ Second round
      - Serious
      - A correctly ordered K/V packet waits until its line is free. Only a
        packet whose place in the stream is wrong is dropped.
-     - ``+test=firsttile``
+     - ``+test=workload``: the first row tile runs with ``aln_valid`` never
+       low, K/V packets wait for their lines (FIGURE drain_wait_cycles 173) and
+       every result matches
    * - S2
      - The three-beat state record left 22 or 23 bits for the accumulator,
        which overflows after 8 or 16 tiles of a long axis.
      - Serious
      - A four-beat record with a 28-bit accumulator, and a stated longest axis
        of 512 tiles (8,192 keys) for which it fits.
-     - ``+test=directed`` with the accumulator near its limit
+     - ``+test=arith`` with the accumulator near its limit
    * - S3
      - A core reset during a register access. A stale acknowledge in the
        ``reg_clk`` synchronizer could acknowledge an access that the reset had
@@ -161,4 +163,4 @@ Second round
      - Serious
      - The weight is forced to 0 from the mask bit, and the output is 0 when
        the final sum is 0.
-     - ``+test=directed``
+     - ``+test=arith``
