@@ -419,9 +419,10 @@ The partitions stand in a row under the strip, ports up, 10.1 um apart.
      - 10,499 / (185,765 - 4 x 31,667) um2
      - 17%
 
-The top is sized by the partition row and by its own cells. The strip is 73.98 um
-tall, derived from the synthesized area of the top's cells (73.8 um needed), and
-the west column is widened to 39.74 um to keep the outline at 1.6:1. A first
+The top is sized by the partition row and by the routing over its buffers. The
+strip is 73.98 um tall, which leaves 13.5 um of routing rows above and below the
+46.8 um buffers, and the west column is widened to 39.74 um to keep the outline
+at 1.6:1. A first
 floorplan with a 62.64 um strip overflowed global routing above the partitions
 and missed 0.980 ns by 260 ps after placement. Its low utilization leaves room for the buffers and
 pipeline stages of the spine, where about 650 stream pins fan out to four
