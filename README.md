@@ -33,7 +33,7 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow files 
 | Outline 1.6:1, long side north | 550.80 x 344.25 um (1.600) | `make top-floorplan` |
 | Channels between partitions at most 12 um | 10.10 um | `make top-floorplan` |
 | SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 19.5% of placed cells | placed databases |
-| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,199 synthesized | `make part-synth`, `make top-synth` |
+| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,156 synthesized | `make part-synth`, `make top-synth` at `164633a` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` at `7b9ddfa` |
 | Scan chains of at most about 2,000 flops | partition 4 chains of 2,445; top 3 clk chains of 3,372 and one reg_clk chain of 96 | `make part-check`, `make top-place` |
@@ -44,7 +44,7 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow files 
 - Both levels meet 0.980 ns after placement with an ideal clock (partition +4.2 ps, top +1.4 ps)
   and miss 0.943 ns (partition -32.8 ps in the state update's operand select, top -35.6 ps).
 - The partition synthesizes to 83,677 cells against the planned 26,000 and the specification's
-  52,000 (1.5 times allowed), and the top to 43,199 against 15,000 planned and 30,000 in the
+  52,000 (1.5 times allowed), and the top to 43,156 against 15,000 planned and 30,000 in the
   specification. The four state records, the value accumulator and the result buffers dominate.
 - Two mutants survive the bench. An inverted gate-ready value in the result stage
   (`attn_result_stage.sv:164`) only delays an output beat by a cycle under backpressure, which the
@@ -73,7 +73,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command (about 40 minutes from a clean checkout on 15 cores): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make bench` | sign-off of sources, bench and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
