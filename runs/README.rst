@@ -16,7 +16,8 @@ trial synthesis 2  attn_part    synthesis         n/a       n/a       n/a       
 place 2            attn_part    placement         -42.9     -9,691.6  not run    not run     not run  15,371      part-place.rst
 place 3            attn_part    placement         -33.8     -254.5    +38.9      6           not run  15,371      part-place.rst
 place 4 (CI)       attn_part    placement         +4.2      0         not run    3           not run  15,360      part-place.rst
-place 1            attn_engine  placement         -259.9    -4,319.0  not run    see record  not run  10,400      top-place.rst
+place 1            attn_engine  placement         -259.9    -4,319.0  not run    18,201      not run  10,400      top-place.rst
+place 2            attn_engine  placement         +1.4      0         not run    216         not run  10,400      top-place.rst
 bench 1            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
 bench 2            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
 mutants 1          attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         mutants-part-select.rst
