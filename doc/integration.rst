@@ -31,9 +31,9 @@ north to south:
 #. ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[31]``
 #. ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``
 #. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
-#. ``scan_in[0]`` to ``scan_in[19]``, ``scan_out[0]`` to ``scan_out[19]``
+#. ``scan_in[0]`` to ``scan_in[26]``, ``scan_out[0]`` to ``scan_out[26]``
 
-These are 129 pins over 61.4 um. The south and east edges have no pins.
+These are 143 pins over 68.2 um. The south and east edges have no pins.
 
 You must place the engine unmirrored and unrotated (R0). A mirrored engine would
 reverse the north pin order against the sequencer.
@@ -130,7 +130,7 @@ With ``test_mode`` high the reset synchronizers are bypassed. You must keep
 Scan
 ====
 
-The engine has full scan with 20 chains, one clock domain per chain. Shift
+The engine has full scan with 27 chains, one clock domain per chain. Shift
 mode needs ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
 (100 MHz).
 
@@ -140,18 +140,18 @@ mode needs ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
    * - ``scan_in`` and ``scan_out`` bit
      - Chain
      - Clock
-   * - 4p + k, p = 0 to 3, k = 0 to 3
+   * - 5p + k, p = 0 to 3, k = 0 to 4
      - Chain k of partition p
      - ``clk``
-   * - 16, 17, 18
+   * - 20 to 25
      - Top core chains
      - ``clk``
-   * - 19
+   * - 26
      - Register-port chain
      - ``reg_clk``
 
-The longest chains are the top's three core chains at about 3,400 flops
-(estimate), so a load takes about 34 us. The scan insertion report gives the
+The longest chains are the partitions' chains at about 1,960 flops, so a load
+takes about 20 us. The scan insertion report gives the
 exact lengths. Every clock gate is transparent while ``scan_en`` is high.
 
 
@@ -217,7 +217,7 @@ Twelve engines
 
 The chip carries twelve engines, each a placement of the same views. Each has
 its own sequencer on its north edge, its own register port, clocks, resets and
-20 scan chains, and its own feed points. Per chip that is 228 macros and about
+27 scan chains, and its own feed points. Per chip that is 228 macros and about
 4.5 million cells and 2.28 mm2 of engine area (estimates from the first
 synthesis and floorplan). The engines share nothing inside, so their registers
 and streams are independent.

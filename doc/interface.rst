@@ -52,12 +52,12 @@ Ports
      - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 20
+     - 27
      - both
      - Scan chain inputs (mapping in the integration notes)
    * - ``scan_out``
      - out
-     - 20
+     - 27
      - both
      - Scan chain outputs
    * - ``aln_valid``
@@ -753,7 +753,7 @@ receiver drops ready while it still has room for 4 more words.
      - Scan controls, ``scan_en`` is the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4 each
+     - 5 each
      - Scan chains (``scan_out`` is 0 in RTL)
    * - ``part_id``
      - in

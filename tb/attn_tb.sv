@@ -37,8 +37,8 @@ module attn_tb;
   logic reg_rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [26:0] scan_in = '0;
+  logic [26:0] scan_out;
 
   // Streams and register port
   logic         aln_valid;

@@ -314,7 +314,7 @@ if {[dict size $scan_flops]} {
 if {$plain_flops} {
   lappend wrong "$plain_flops flops without scan"
 }
-judge scan_chains [expr {[llength $lengths] == 4 && ![llength $wrong]}] \
+judge scan_chains [expr {[llength $lengths] == 5 && ![llength $wrong]}] \
   [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "4 chains of $lengths flops"}]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 judge scan_length [expr {$longest > 0 && $longest <= 2000}] "longest chain $longest flops (at most 2000)"

@@ -7,13 +7,19 @@ PART_ORFS_RESULTS = $(PART_BUILD)/results/asap7/attn_part/base
 PART_ORFS_REPORTS = $(PART_BUILD)/reports/asap7/attn_part/base
 PART_OPENROAD = PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-check part-ci part-force
+.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-final \
+  part-gds part-check part-ci part-force
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/pins.odb
 part-pdn: $(PART_BUILD)/pdn.odb
 part-scan: $(PART_BUILD)/scan.odb
 part-place: $(PART_BUILD)/placed.odb
+part-cts: $(PART_BUILD)/cts.odb
+part-groute: $(PART_BUILD)/groute.odb
+part-route: $(PART_BUILD)/routed.odb
+part-final: $(PART_BUILD)/final.odb
+part-gds: $(PART_BUILD)/final.gds
 
 # Stamp the inputs by content
 # A stamp is rewritten only when the digest of its inputs changes, so a touched but
@@ -47,6 +53,18 @@ $(PART_BUILD)/stamps/scan: $(PART_BUILD)/pdn.odb flow/part/scan.tcl part-force
 $(PART_BUILD)/stamps/place: $(PART_BUILD)/scan.odb flow/part/session.tcl flow/part/place.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
+$(PART_BUILD)/stamps/cts: $(PART_BUILD)/placed.odb flow/part/session.tcl flow/part/cts.tcl $(PART_SDC) part-force
+	$(part_stamp)
+
+$(PART_BUILD)/stamps/groute: $(PART_BUILD)/cts.odb flow/part/session.tcl flow/part/groute.tcl $(PART_SDC) part-force
+	$(part_stamp)
+
+$(PART_BUILD)/stamps/route: $(PART_BUILD)/groute.odb flow/part/session.tcl flow/part/droute.tcl $(PART_SDC) part-force
+	$(part_stamp)
+
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/final.tcl $(PART_SDC) part-force
+	$(part_stamp)
+
 # Synthesize with ORFS
 # ORFS judges its own inputs by time, so its synthesis results are removed first.
 # Synthesis takes only the period from the SDC, and config.mk states it.
@@ -69,6 +87,39 @@ $(PART_BUILD)/scan.odb: $(PART_BUILD)/stamps/scan
 
 $(PART_BUILD)/placed.odb: $(PART_BUILD)/stamps/place
 	$(call part_timed,$(PART_OPENROAD) -log $(PART_BUILD)/logs/place.log flow/part/place.tcl,place)
+
+# Clock tree and routing, timed at the slow and fast corners
+# Detailed routing runs on 8 threads, the other stages on 4.
+PART_CORNERS_ENV = PART_CORNERS="slow fast"
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
+	$(call part_timed,$(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/cts.log flow/part/cts.tcl,cts)
+
+$(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
+	$(call part_timed,$(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/groute.log flow/part/groute.tcl,groute)
+
+$(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
+	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 8,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
+
+# Extract, report and write the netlist, SPEF, SDC and DEF
+$(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef &: $(PART_BUILD)/stamps/final
+	$(call part_timed,QT_QPA_PLATFORM=offscreen $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/final.log flow/part/final.tcl,final)
+
+# Stream the GDS
+# The bank macros have no layout in the platform, so they stay empty cells named by
+# their LEF. The technology file is written beside the DEF, because KLayout finds the
+# LEF files relative to the DEF's folder.
+PART_GDS_FILES = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(PART_BUILD)/klayout.lyt --lef-files $(PART_LEF_FILES) --reference-dir $(abspath $(PART_BUILD))
+	$(call part_timed,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=attn_part -rd in_def=$(PART_BUILD)/final.def \
+	  -rd in_files="$(PART_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PART_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,gds)
 
 # Hold the placed partition to its floorplan targets
 part-check: $(PART_BUILD)/placed.odb

@@ -76,10 +76,10 @@ foreach flop $flops {
 global_placement -density 0.6 -overflow 0.3
 
 # Order the flops by location
-# Each chain takes a quarter of the flops, west to east. It runs south along the
+# Each chain takes a fifth of the flops, west to east. It runs south along the
 # west half of its strip and back north along the east half, in bands of 20 rows
 # crossed alternately, so it starts and ends near the scan pins on the north edge.
-set chain_count 4
+set chain_count 5
 set band [expr {20 * 270 * [$block getDbUnitsPerMicron] / 1000}]
 set by_x {}
 foreach flop $flops {

@@ -1,14 +1,30 @@
 # Partition session setup
 
-# Read slow-corner libraries
+# Read the libraries
+# Stages up to placement time the slow corner alone. From the clock tree on, PART_CORNERS
+# names slow and fast, so that hold is repaired where it binds.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
-  }
+set corners slow
+if {[info exists ::env(PART_CORNERS)]} {
+  set corners $::env(PART_CORNERS)
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty {*}$corner_option $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
 
 # Choose the constraints
 set sdc_file constraints/attn_part.sdc

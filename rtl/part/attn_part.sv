@@ -7,8 +7,8 @@ module attn_part #(
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out,
   input  logic [1:0]   part_id,
   input  logic         ld_valid,
   input  logic [1:0]   ld_kind,
@@ -105,7 +105,7 @@ module attn_part #(
   logic [127:0]         slot_sum;
   logic [107:0]         slot_max;
 
-  assign scan_out = 4'd0;
+  assign scan_out = 5'd0;
 
   // Register the load, bias and result ports
   always_ff @(posedge clk) begin

@@ -9,8 +9,8 @@ module attn_engine #(
   input  logic         reg_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out,
+  input  logic [26:0]  scan_in,
+  output logic [26:0]  scan_out,
 
   input  logic         aln_valid,
   output logic         aln_ready,
@@ -508,8 +508,8 @@ module attn_engine #(
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (scan_in[4:0]),
+    .scan_out     (scan_out[4:0]),
     .part_id      (2'd0),
     .ld_valid     (ld_valid[0]),
     .ld_kind      (ld_kind[1:0]),
@@ -545,8 +545,8 @@ module attn_engine #(
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (scan_in[9:5]),
+    .scan_out     (scan_out[9:5]),
     .part_id      (2'd1),
     .ld_valid     (ld_valid[1]),
     .ld_kind      (ld_kind[3:2]),
@@ -582,8 +582,8 @@ module attn_engine #(
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (scan_in[14:10]),
+    .scan_out     (scan_out[14:10]),
     .part_id      (2'd2),
     .ld_valid     (ld_valid[2]),
     .ld_kind      (ld_kind[5:4]),
@@ -619,8 +619,8 @@ module attn_engine #(
     .rst_n        (part_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (scan_in[19:15]),
+    .scan_out     (scan_out[19:15]),
     .part_id      (2'd3),
     .ld_valid     (ld_valid[3]),
     .ld_kind      (ld_kind[7:6]),
@@ -652,6 +652,6 @@ module attn_engine #(
   );
 
   // Top chains are stitched after synthesis
-  assign scan_out[19:16] = 4'b0000;
+  assign scan_out[26:20] = 7'b0000000;
 
 endmodule

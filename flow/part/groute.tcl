@@ -1,0 +1,53 @@
+# Partition global routing
+
+source [file dirname [info script]]/session.tcl
+set build_dir $::env(PART_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+read_db $build_dir/cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
+
+# Route globally on M2 to M6
+# M1 holds the rails and pin shapes, so signals start on M2. global_route stops with an
+# error while any edge overflows, because a partition that overflows here never routes
+# clean and goes back to placement.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M6 0.25
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+puts "route: before repair, setup wns [format %.1f [sta::worst_slack -max]] ps,\
+  hold wns [format %.1f [sta::worst_slack -min]] ps"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_connect
+check_supply
+estimate_parasitics -global_routing
+puts [format "route: global route, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Fill the rows before detailed routing
+# Decaps placed after routing can break spacing to the wires.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supply
+write_db $build_dir/groute.odb
+
