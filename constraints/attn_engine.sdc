@@ -127,12 +127,12 @@ if {$mode eq "flow"} {
 }
 
 # Scan ports
-# Chains 0 to 18 run on clk and chain 19 on reg_clk. Give each scan port 10% of its clock
+# Chains 0 to 25 run on clk and chain 26 on reg_clk. Give each scan port 10% of its clock
 # outside, because a chain of the top's own flops can end across the block from its pin, and
 # the tester's shift timing is loose.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -140,7 +140,7 @@ set_input_delay {*}$core_clock -max [expr {0.10 * $core_period}] $core_scan_inpu
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.10 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_ports {scan_in[19]}]
-set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_ports {scan_out[19]}]
-set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_ports {scan_in[26]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_ports {scan_out[26]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[26]}]
