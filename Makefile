@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci tables-check model-test docs bench mutants early early-part early-top
+.PHONY: all ci tables-check model-test docs bench mutants early early-part early-top signoff signoff-part \
+  signoff-top handoff
 
 all: ci
 
@@ -30,8 +31,8 @@ docs:
 
 # Sign-off of sources and bench
 bench:
-	$(SIGNOFF) run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench-part
-	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench-engine
+	$(SIGNOFF) run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-part
+	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-engine
 
 # Constraints and taps before routing, on the placed partition and the synthesized top
 early: early-part early-top
@@ -51,5 +52,42 @@ ci: tables-check model-test docs
 mutants:
 	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-engine
 
+# Full sign-off of both levels, from a clean checkout
+# The partition is signed off first, because the top reads its GDS and views. The project's
+# own checks and netlist simulations run last, and every one runs even after a failure.
+signoff-part: build/part/final.gds
+	$(SIGNOFF) run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/attn_part
+
+signoff-top: build/top/final.gds
+	$(SIGNOFF) run signoff/attn_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/attn_engine
+
+signoff:
+	@failed=""; \
+	for target in signoff-part signoff-top checks scan-shift fourstate; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# Hand-off views
+# GDS, abstract LEF, Liberty for three corners, netlists, SPEF and SDC of both levels.
+HANDOFF := build/handoff
+
+handoff: build/part/final.gds build/top/final.gds
+	@mkdir -p $(HANDOFF)
+	cp build/part/final.gds $(HANDOFF)/attn_part.gds
+	cp build/part/final.v $(HANDOFF)/attn_part.v
+	cp build/part/final.spef $(HANDOFF)/attn_part.spef
+	cp build/part/final.sdc $(HANDOFF)/attn_part.sdc
+	cp build/top/views/attn_part.lef build/top/views/attn_part_slow.lib build/top/views/attn_part_typical.lib \
+	  build/top/views/attn_part_fast.lib $(HANDOFF)/
+	cp build/top/final.gds $(HANDOFF)/attn_engine.gds
+	cp build/top/final.v $(HANDOFF)/attn_engine.v
+	cp $(firstword $(wildcard build/top/final.spef build/top/final_slow.spef)) $(HANDOFF)/attn_engine.spef
+	cp build/top/final.sdc $(HANDOFF)/attn_engine.sdc
+	ls -l $(HANDOFF)
+
 include flow/part/part.mk
 include flow/top/top.mk
+include tools/checks.mk
+include tools/sim.mk

@@ -296,6 +296,46 @@ gating is used throughout through ``attn_clock_gate``, an ICGx1_ASAP7_75t_L whos
 test enable is ``scan_en``, on register groups of 32 bits or more that load
 together.
 
+The clock trees are held to the limits below at both corners. Skew is the
+spread of the clock arrivals over the register and SRAM clock pins of one clock,
+taken on the late and on the early arrivals, and the larger counts. The plan sets
+aside 10% of the core period for it. Skew inside that figure is then repaired
+path by path. A scan step from QN of one SDFHx1_ASAP7_75t_L to SI of the next
+keeps only 13 ps of hold slack at FF with an ideal clock, so most scan steps
+whose flops sit on different leaves get a hold buffer.
+
+Below a partition's clock pin no part of the tree is common to a path that
+crosses the boundary, so the 5% derates on its two ends cost 10% of the
+partition's insertion delay. That cost is held to 5% of the period, which bounds
+the insertion delay to half the period. The spread between the top's registers
+on the partition ports and the partitions' registers, which the top sees through
+the clock tree path of the partition's Liberty view, is held to 30 ps, the early
+input budget in the partition's constraints.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+
+   * - Quantity
+     - Level
+     - SS
+     - FF
+   * - Skew of each clock
+     - partition and top
+     - 98 ps
+     - 98 ps
+   * - Insertion delay (latest arrival)
+     - partition
+     - 490 ps
+     - 490 ps
+   * - Spread between the top's registers on the partition ports and the
+       partitions' registers
+     - top
+     - 30 ps
+     - 30 ps
+
+``tools/check_clocks.tcl`` measures these figures on the routed database of
+each level with its extracted parasitics (``make check-clocks``).
+
 
 Resets
 ======
@@ -316,17 +356,22 @@ the reset erased. The sequence, the minimum lengths (64 ``clk`` and 5
 ``reg_rst_n``) and what happens to a transfer in flight are specified in the
 interface specification.
 
+The reset controller itself has no reset. While ``rst_n`` is low its next state
+depends only on the synchronized reset and the synchronized block, and its hold
+time is a shift register of ones, so it leaves any power-up state, unknown ones
+included, well within the minimum reset length. The four-state simulation checks
+this on the netlist.
+
 
 Scan
 ====
 
 The design has full scan. Flops are swapped to scan flops, and chains are
-stitched by location with one clock domain per chain. Each partition has 4
-chains, the top's core logic has 3 and the ``reg_clk`` domain has 1, which gives
-20 chains at the top. At the first synthesis a partition chain holds 2,445
-flops, and the top's 10,213 flops give about 3,400 flops on each of its core
-chains (estimate), so a load takes about 34 us at the 100 MHz shift clock. The
-chain mapping is listed in the integration notes.
+stitched by location with one clock domain per chain. No chain is longer than
+about 2,000 flops. Each partition has 5 chains of about 1,960 flops (9,780
+flops), the top's core logic has 6 of about 1,690 and the ``reg_clk`` domain has
+1, which gives 27 chains at the top. A load takes about 20 us at the 100 MHz
+shift clock. The chain mapping is listed in the integration notes.
 
 
 Floorplan

@@ -235,6 +235,24 @@ module attn_tb;
     end
   end
 
+  // Check the test controls stay low
+  // The flow's false paths from scan_en and test_mode, and its multicycle path on the partitions'
+  // scan_en, hold only while neither changes in functional operation. Every run checks both at each
+  // edge of either clock and at any change between edges.
+  assert property (@(posedge clk) scan_en === 1'b0 && test_mode === 1'b0)
+    else report_error($sformatf("scan_en %b test_mode %b at a clk edge in a functional run", scan_en, test_mode));
+
+  assert property (@(posedge reg_clk) scan_en === 1'b0 && test_mode === 1'b0)
+    else report_error($sformatf("scan_en %b test_mode %b at a reg_clk edge in a functional run", scan_en,
+                                test_mode));
+
+  always @(scan_en or test_mode) begin
+    if ($realtime > 0) begin
+      report_error($sformatf("scan_en %b test_mode %b changed at %0t in a functional run", scan_en, test_mode,
+                             $realtime));
+    end
+  end
+
   // Check reg_ack stays low in either reset
   initial begin
     forever begin

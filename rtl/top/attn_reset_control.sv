@@ -32,7 +32,7 @@ module attn_reset_control #(
   logic       core_down;
   logic       logic_reset;
   logic       part_reset_n;
-  logic [4:0] hold_count;
+  logic [RESET_CYCLES-2:0] hold_done;
   logic       reg_rst_n_sync;
   logic       down_seen;
   logic       blocked;
@@ -55,8 +55,20 @@ module attn_reset_control #(
   );
 
   // Close the ports, wait for the register port to block, then reset the logic
+  // While rst_n is low, the next stage depends on rst_seen_n and blocked_seen alone,
+  // so a stage that powers up unknown settles before the reset ends. The hold time
+  // is a shift register of ones for the same reason, since a count never leaves X.
   always_ff @(posedge clk) begin
-    if (rst_seen_n || stage == GATE || stage == HOLD) begin
+    if (!rst_seen_n && !blocked_seen) begin
+      stage <= GATE;
+      core_down <= 1'b1;
+    end else if (!rst_seen_n) begin
+      stage <= HOLD;
+      core_down <= 1'b1;
+      logic_reset <= 1'b1;
+      part_reset_n <= 1'b0;
+      hold_done <= (stage == HOLD) ? {hold_done[RESET_CYCLES-3:0], 1'b1} : '0;
+    end else begin
       case (stage)
         RUN: begin
           core_down <= 1'b0;
@@ -69,16 +81,16 @@ module attn_reset_control #(
             stage <= HOLD;
             logic_reset <= 1'b1;
             part_reset_n <= 1'b0;
-            hold_count <= 5'd0;
+            hold_done <= '0;
           end
         end
         HOLD: begin
           core_down <= 1'b1;
           logic_reset <= 1'b1;
           part_reset_n <= 1'b0;
-          if (hold_count != 5'(RESET_CYCLES - 1)) begin
-            hold_count <= hold_count + 5'd1;
-          end else if (rst_seen_n && blocked_seen) begin
+          if (!hold_done[RESET_CYCLES-2]) begin
+            hold_done <= {hold_done[RESET_CYCLES-3:0], 1'b1};
+          end else if (blocked_seen) begin
             stage <= WAKE;
             logic_reset <= 1'b0;
             part_reset_n <= 1'b1;
@@ -87,10 +99,6 @@ module attn_reset_control #(
         end
         WAKE: stage <= RUN;
       endcase
-    end else begin
-      // Enter the gate from any other state, an unknown one included
-      stage <= GATE;
-      core_down <= 1'b1;
     end
   end
 
