@@ -1,16 +1,8 @@
 # Clock tree check
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc stop {message} {
-  puts "check_clocks: FAIL, $message"
-  exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name check_clocks
+set item_width 24
 
 set level [setting CLOCK_LEVEL part]
 set corner [setting CLOCK_CORNER slow]
@@ -52,56 +44,12 @@ if {$level eq "top" && ![file readable $view_file]} {
 puts "check_clocks: $design at the $corner corner, $db_file, parasitics '$spef_file'"
 
 # Read the open items
-set pending_items {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp "^clocks/$design/(\\S+)\\s+\\S" $line -> listed]} {
-      lappend pending_items $listed
-    } elseif {[string match clocks/$design/* $line]} {
-      stop "cannot read this row of signoff/pending: '$line'"
-    }
-  }
-  close $stream
-}
-set failures 0
-set open_items 0
-set judged {}
-
-proc judge {item passed detail} {
-  global failures open_items pending_items judged
-  lappend judged $item
-  set listed [expr {$item in $pending_items}]
-  if {$passed && !$listed} {
-    puts [format "PASS  %-24s %s" $item $detail]
-  } elseif {$passed} {
-    puts [format "FAIL  %-24s %s (passes, so remove its row from signoff/pending)" $item $detail]
-    incr failures
-  } elseif {$listed} {
-    puts [format "OPEN  %-24s %s (listed in signoff/pending)" $item $detail]
-    incr open_items
-  } else {
-    puts [format "FAIL  %-24s %s" $item $detail]
-    incr failures
-  }
-}
+read_pending clocks/$design/
 
 # Read the database and the corner's libraries
 read_db $db_file
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_tag [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]]
-    if {![llength $files]} {
-      stop "no $group $vt library at $corner_tag"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-read_liberty $library_dir/fakeram_256x128.lib
-read_liberty $library_dir/fakeram7_64x256.lib
+read_corner_libraries $corner
 if {$level eq "top"} {
   read_liberty $view_file
 }
@@ -360,21 +308,5 @@ if {$level eq "top" && [dict size $internal] == 2} {
 }
 
 # Check that every listed item of this corner exists
-foreach listed $pending_items {
-  if {$listed in $judged || [regexp {_(slow|fast)$} $listed -> other] && $other ne $corner} {
-    continue
-  }
-  puts [format "FAIL  %-24s listed in signoff/pending, but this check has no such item" $listed]
-  incr failures
-}
-
-if {$failures} {
-  puts "check_clocks: $failures items failed"
-  exit 1
-}
-if {$open_items} {
-  puts "check_clocks: no item failed, $open_items open as listed in signoff/pending"
-} else {
-  puts "check_clocks: all items passed"
-}
-exit 0
+check_listed $corner
+finish

@@ -1,71 +1,16 @@
 # Partition floorplan check
 
-set db_file build/part/placed.odb
-if {[info exists ::env(PART_DB)]} {
-  set db_file $::env(PART_DB)
-}
-if {![file readable $db_file]} {
-  puts "check_floorplan: FAIL, cannot read $db_file"
-  exit 1
-}
-puts "check_floorplan: reading $db_file"
-read_db $db_file
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name check_floorplan
+set item_width 22
+
+read_check_db PART_DB build/part/placed.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-set open_items 0
-set unjudged 0
 
 # Read the open items
-# A failing item listed in signoff/pending as floorplan/attn_part/ITEM is reported as open,
-# and a listed item that passes fails, so the list cannot go stale.
-set pending_items {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^floorplan/attn_part/(\S+)\s+\S} $line -> listed]} {
-      lappend pending_items $listed
-    } elseif {[string match floorplan/attn_part/* $line]} {
-      puts "check_floorplan: FAIL, cannot read this row of signoff/pending: '$line'"
-      exit 1
-    }
-  }
-  close $stream
-}
-
-set judged {}
-
-proc judge {item passed detail} {
-  global failures open_items pending_items judged
-  lappend judged $item
-  set listed [expr {$item in $pending_items}]
-  if {$passed && !$listed} {
-    puts [format "PASS  %-22s %s" $item $detail]
-  } elseif {$passed} {
-    puts [format "FAIL  %-22s %s (passes, so remove its row from signoff/pending)" $item $detail]
-    incr failures
-  } elseif {$listed} {
-    puts [format "OPEN  %-22s %s (listed in signoff/pending)" $item $detail]
-    incr open_items
-  } else {
-    puts [format "FAIL  %-22s %s" $item $detail]
-    incr failures
-  }
-}
-
-# Report an item that this database cannot show
-# With CHECK_FINAL set the database must be the routed one, so such an item fails.
-proc not_judged {item reason} {
-  global unjudged judged
-  if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
-    judge $item 0 "not judged: $reason"
-  } else {
-    lappend judged $item
-    puts [format "SKIP  %-22s not judged: %s" $item $reason]
-    incr unjudged
-  }
-}
+read_pending floorplan/attn_part/
 
 proc corners {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -391,90 +336,11 @@ judge routing_layers [expr {$top_name eq "M6" && ![llength $wrong]}] \
   [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "max routing layer $top_name, grid and pins at or below M6"}]
 
 # Check the signal routing layers
-# Read every wire shape and via of the signal nets. The partition routes on M1 to M6.
-proc layer_of_via {decoder opcode} {
-  set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-  return [$via getTopLayer]
-}
-set routed 0
-set wrong {}
-set highest 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  incr routed
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 12} {
-    if {$opcode in {6 7}} {
-      set layer [layer_of_via $decoder $opcode]
-    } elseif {$opcode in {0 1 2 4 5 8}} {
-      set layer [$decoder getLayer]
-    } else {
-      continue
-    }
-    set level [$layer getRoutingLevel]
-    set highest [expr {max($highest, $level)}]
-    if {$level > 6} {
-      lappend wrong "[$net getName] on [$layer getName]"
-      break
-    }
-  }
-}
-if {!$routed} {
-  not_judged signal_layers "no signal net has a wire (placed database)"
-} else {
-  judge signal_layers [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? "[llength $wrong] nets above M6: [join [lrange $wrong 0 4] {; }]" : "$routed routed nets, highest layer M$highest (at most M6)"}]
-}
+# The partition routes on M1 to M6.
+judge_signal_layers $block signal_layers 6
 
 # Check the threshold mix
-# Count logic cells only. Taps, fillers and decaps are left out, which gives the higher share.
-set counts {L 0 R 0 SL 0}
-set other 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-  } else {
-    incr other
-  }
-}
-set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
-set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
-judge slvt_share [expr {$cells > 0 && $share <= 32.0}] \
-  [format "%.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d, other %d; at most 32%%)" $share $cells \
-    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other]
+judge_slvt_share $block
 
-# Check that every listed item exists
-foreach listed $pending_items {
-  if {$listed ni $judged} {
-    puts [format "FAIL  %-22s listed in signoff/pending, but this check has no such item" $listed]
-    incr failures
-  }
-}
-
-if {$failures} {
-  puts "check_floorplan: $failures items failed"
-  exit 1
-}
-set summary "no item failed"
-if {$open_items} {
-  append summary ", $open_items open as listed in signoff/pending"
-}
-if {$unjudged} {
-  append summary ", $unjudged not judged on this database"
-}
-if {$summary eq "no item failed"} {
-  set summary "all items passed"
-}
-puts "check_floorplan: $summary"
-exit 0
+check_listed
+finish

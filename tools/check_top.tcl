@@ -1,73 +1,17 @@
 # Top floorplan check
 
-set db_file build/top/3_2_place.odb
-if {[info exists ::env(TOP_DB)]} {
-  set db_file $::env(TOP_DB)
-}
-if {![file readable $db_file]} {
-  puts "check_top: FAIL, cannot read $db_file"
-  exit 1
-}
-puts "check_top: reading $db_file"
-read_db $db_file
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name check_top
+set item_width 16
+
+read_check_db TOP_DB build/top/3_2_place.odb
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set failures 0
-set open_items 0
-set unjudged 0
 
 # Read the open items
-# A failing item listed in signoff/pending as floorplan/attn_engine/ITEM is reported as open,
-# and a listed item that passes fails, so the list cannot go stale.
-set pending_items {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^floorplan/attn_engine/(\S+)\s+\S} $line -> listed]} {
-      lappend pending_items $listed
-    } elseif {[string match floorplan/attn_engine/* $line]} {
-      puts "check_top: FAIL, cannot read this row of signoff/pending: '$line'"
-      exit 1
-    }
-  }
-  close $stream
-}
-
-set judged {}
-
-proc judge {item passed detail} {
-  global failures open_items pending_items judged
-  lappend judged $item
-  set listed [expr {$item in $pending_items}]
-  if {$passed && !$listed} {
-    puts [format "PASS  %-16s %s" $item $detail]
-  } elseif {$passed} {
-    puts [format "FAIL  %-16s %s (passes, so remove its row from signoff/pending)" $item $detail]
-    incr failures
-  } elseif {$listed} {
-    puts [format "OPEN  %-16s %s (listed in signoff/pending)" $item $detail]
-    incr open_items
-  } else {
-    puts [format "FAIL  %-16s %s" $item $detail]
-    incr failures
-  }
-}
-
-# Report an item that this database cannot show
-# With CHECK_FINAL set the database must be the routed one, so such an item fails.
-proc not_judged {item reason} {
-  global unjudged judged
-  if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
-    judge $item 0 "not judged: $reason"
-  } else {
-    lappend judged $item
-    puts [format "SKIP  %-16s not judged: %s" $item $reason]
-    incr unjudged
-  }
-}
+read_pending floorplan/attn_engine/
 
 proc microns {value} {
   global dbu
@@ -234,88 +178,12 @@ judge west_pins [expr {[llength $west_names] > 0 && ![llength $wrong]}] \
   [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "[llength $west_names] register, clock, reset, test and scan pins ($scan_count chains) on the west edge"}]
 
 # Check the threshold mix
-# Count the top's own logic cells only. Taps, fillers and decaps are left out, which gives the
-# higher share, and the partitions are judged in their own check.
-set counts {L 0 R 0 SL 0}
-set other 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-  } else {
-    incr other
-  }
-}
-set cells [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
-set share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
-judge slvt_share [expr {$cells > 0 && $share <= 32.0}] \
-  [format "%.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d, other %d; at most 32%%)" $share $cells \
-    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other]
+# The partitions are judged in their own check.
+judge_slvt_share $block
 
 # Check the signal routing layers
-# Read every wire shape and via of the signal nets. The top routes on M1 to M7.
-proc layer_of_via {decoder opcode} {
-  set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-  return [$via getTopLayer]
-}
-set routed 0
-set wrong {}
-set highest 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  incr routed
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 12} {
-    if {$opcode in {6 7}} {
-      set layer [layer_of_via $decoder $opcode]
-    } elseif {$opcode in {0 1 2 4 5 8}} {
-      set layer [$decoder getLayer]
-    } else {
-      continue
-    }
-    set level [$layer getRoutingLevel]
-    set highest [expr {max($highest, $level)}]
-    if {$level > 7} {
-      lappend wrong "[$net getName] on [$layer getName]"
-      break
-    }
-  }
-}
-if {!$routed} {
-  not_judged routing_layers "no signal net has a wire (placed database)"
-} else {
-  judge routing_layers [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? "[llength $wrong] nets above M7: [join [lrange $wrong 0 4] {; }]" : "$routed routed nets, highest layer M$highest (at most M7)"}]
-}
+# The top routes on M1 to M7.
+judge_signal_layers $block routing_layers 7
 
-# Check that every listed item exists
-foreach listed $pending_items {
-  if {$listed ni $judged} {
-    puts [format "FAIL  %-16s listed in signoff/pending, but this check has no such item" $listed]
-    incr failures
-  }
-}
-
-if {$failures} {
-  puts "check_top: $failures items failed"
-  exit 1
-}
-set summary "no item failed"
-if {$open_items} {
-  append summary ", $open_items open as listed in signoff/pending"
-}
-if {$unjudged} {
-  append summary ", $unjudged not judged on this database"
-}
-puts "check_top: $summary"
-exit 0
+check_listed
+finish "no item failed"

@@ -1,16 +1,7 @@
 # Flat timing across the partitions
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc stop {message} {
-  puts "flat_timing: FAIL, $message"
-  exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
+set check_name flat_timing
 
 set mode [setting TIMING_MODE func]
 set corner [setting TIMING_CORNER slow]
@@ -52,20 +43,8 @@ puts "flat_timing: mode $mode, $corner corner, netlists $top_netlist and $part_n
 puts "flat_timing: parasitics '$top_spef' and '$part_spef'"
 
 # Read the corner's libraries
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_tag [dict get {slow SS fast FF} $corner]
 suppress_msg 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]]
-    if {![llength $files]} {
-      stop "no $group $vt library at $corner_tag"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-read_liberty $library_dir/fakeram_256x128.lib
-read_liberty $library_dir/fakeram7_64x256.lib
+read_corner_libraries $corner
 
 # Link the engine with its four partitions
 read_verilog $part_netlist

@@ -6,45 +6,12 @@ import glob
 import json
 import os
 import re
-import subprocess
-import sys
-import threading
-import time
 
-TOOLS = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.dirname(TOOLS)
-sys.path.insert(0, TOOLS)
-from scan_shift import write_models  # noqa: E402
+from netlist_sim import ROOT, TOOLS, Runner
 
-
-def log(text):
-    print(f"fourstate: {text}", flush=True)
-
-
-def fail(text):
-    print(f"fourstate: FAIL {text}", flush=True)
-    print("FOURSTATE FAIL", flush=True)
-    sys.exit(1)
-
-
-def run(command, log_path, limit, echo=False):
-    started = time.time()
-    with open(log_path, "w") as out:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=ROOT, text=True,
-                                   errors="replace")
-        timer = threading.Timer(limit, process.kill)
-        timer.start()
-        for line in process.stdout:
-            out.write(line)
-            if echo and line.startswith("fourstate"):
-                print(line, end="", flush=True)
-        process.wait()
-        timer.cancel()
-    if time.time() - started >= limit:
-        fail(f"{command[0]} ran past {limit} s, see {log_path}")
-    if process.returncode != 0:
-        fail(f"{command[0]} exited with {process.returncode}, see {log_path}")
-    return time.time() - started
+runner = Runner("fourstate")
+log = runner.log
+fail = runner.fail
 
 
 def main():
@@ -53,10 +20,7 @@ def main():
     parser.add_argument("--part", help="netlist of attn_part, for the four copies in the top netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--plusarg", action="append", default=[], help="passed to the simulation")
-    parser.add_argument("--limit", type=int, default=3600, help="seconds for each tool")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-    started = time.time()
+    arguments = runner.parse(parser)
 
     # Collect the sources
     sources = sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.v")))
@@ -70,7 +34,7 @@ def main():
             fail(f"{arguments.netlist}: no scan_in port")
         chains = int(match.group(1)) + 1
         models = os.path.join(arguments.out, "cells.v")
-        write_models(models, False)
+        runner.write_models(models, False)
         sources = [models] + sources + [path for path in (arguments.part, arguments.netlist) if path]
         log(f"netlist {arguments.netlist}, {chains} scan ports, partition {arguments.part}")
     else:
@@ -89,12 +53,9 @@ def main():
     binary = os.path.join(arguments.out, "fourstate.vvp")
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "fourstate_tb",
                f"-Pfourstate_tb.SCAN_CHAINS={chains}", "-o", binary] + sources
-    build_time = run(command, os.path.join(arguments.out, "build.log"), arguments.limit)
+    build_time = runner.run(command, os.path.join(arguments.out, "build.log"), arguments.limit)
     log(f"built with Icarus in {build_time:.0f} s")
-    simulation_log = os.path.join(arguments.out, "simulation.log")
-    simulation_time = run(["vvp", "-n", binary] + arguments.plusarg, simulation_log, arguments.limit, echo=True)
-    text = open(simulation_log).read()
-    log(f"simulated in {simulation_time:.0f} s, {time.time() - started:.0f} s in all")
+    simulation_log, text = runner.simulate(["vvp", "-n", binary] + arguments.plusarg, arguments.out, arguments.limit)
     if "FOURSTATE PASS" not in text or "FOURSTATE FAIL" in text:
         fail(f"the simulation did not pass, see {simulation_log}")
     print("FOURSTATE PASS", flush=True)

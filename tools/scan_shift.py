@@ -5,72 +5,16 @@ import argparse
 import glob
 import os
 import re
-import subprocess
-import sys
-import threading
 import time
 
-TOOLS = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.dirname(TOOLS)
-STOCK_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
-THRESHOLDS = ("L", "R", "SL")
+from netlist_sim import ROOT, TOOLS, Runner
+
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]")
 
-
-def log(text):
-    print(f"scan: {text}", flush=True)
-
-
-def fail(text):
-    print(f"scan: FAIL {text}", flush=True)
-    print("SCAN FAIL", flush=True)
-    sys.exit(1)
-
-
-# Cell models -----------------------------------------------------------------
-
-# Sequential cells written as processes, for Verilator, which does not order the stock
-# models' UDP flops against each other and lets shift data race through a chain.
-BEHAVIOURAL = {
-    "SDFH": "module {name} (QN, D, SE, SI, CLK);\n  output reg QN;\n  input D, SE, SI, CLK;\n"
-            "  always @(posedge CLK) QN <= SE ? ~SI : ~D;\nendmodule\n",
-    "DFFHQN": "module {name} (QN, D, CLK);\n  output reg QN;\n  input D, CLK;\n"
-              "  always @(posedge CLK) QN <= ~D;\nendmodule\n",
-    "ICG": "module {name} (GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg open;\n"
-           "  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n",
-}
-
-
-def write_models(path, behavioural):
-    files = sorted(glob.glob(os.path.join(STOCK_MODELS, "asap7sc7p5t_*_RVT_*.v")))
-    if not files:
-        fail(f"no ASAP7 cell models under {STOCK_MODELS}")
-    primitives = {}
-    modules = {}
-    for name in files:
-        text = open(name).read()
-        for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.S | re.M):
-            primitives.setdefault(match.group(1), match.group(0))
-        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.S | re.M):
-            modules.setdefault(match.group(1), match.group(0))
-    with open(path, "w") as out:
-        out.write("`timescale 1ns/10ps\n")
-        if not behavioural:
-            out.write("\n".join(primitives.values()) + "\n")
-        for threshold in THRESHOLDS:
-            suffix = f"_ASAP7_75t_{threshold}"
-            for base, body in modules.items():
-                kind = re.match(r"[A-Z]+", base).group(0)
-                if behavioural and kind in BEHAVIOURAL:
-                    out.write(BEHAVIOURAL[kind].format(name=base + suffix))
-                elif behavioural and kind in ("DFFHQ", "DFFLQ", "DFFLQN", "SDFL", "DHL", "DLL", "DFFASRHQN"):
-                    continue
-                else:
-                    out.write("`celldefine\n" + body.replace("_ASAP7_75t_R", suffix) + "\n`endcelldefine\n")
-            for empty in ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"):
-                out.write(f"module {empty}{suffix};\nendmodule\n")
-    log(f"{len(modules)} cell models in {len(THRESHOLDS)} thresholds written to {path}")
+runner = Runner("scan")
+log = runner.log
+fail = runner.fail
 
 
 # Netlist ---------------------------------------------------------------------
@@ -359,26 +303,6 @@ def write_design_include(folder, design, top, chains):
     open(os.path.join(folder, "scan_shift_design.svh"), "w").write("\n".join(lines) + "\n")
 
 
-def run(command, log_path, limit, echo=False):
-    started = time.time()
-    with open(log_path, "w") as out:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, cwd=ROOT, text=True,
-                                   errors="replace")
-        timer = threading.Timer(limit, process.kill)
-        timer.start()
-        for line in process.stdout:
-            out.write(line)
-            if echo and line.startswith("scan"):
-                print(line, end="", flush=True)
-        process.wait()
-        timer.cancel()
-    if time.time() - started >= limit:
-        fail(f"{command[0]} ran past {limit} s, see {log_path}")
-    if process.returncode != 0:
-        fail(f"{command[0]} exited with {process.returncode}, see {log_path}")
-    return time.time() - started
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="netlist of the design to shift")
@@ -388,10 +312,7 @@ def main():
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="verilator")
     parser.add_argument("--length", action="append", default=[], help="CHAIN=FLOPS, a length the chain must have")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--limit", type=int, default=3600, help="seconds for each tool")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-    started = time.time()
+    arguments = runner.parse(parser)
 
     # Read the netlists
     modules = {}
@@ -404,7 +325,7 @@ def main():
     top_modules = parse_netlist(arguments.top)
     top = list(top_modules)[-1]
     design = Design(modules)
-    log(f"top module {top}, netlists read in {time.time() - started:.0f} s")
+    log(f"top module {top}, netlists read in {time.time() - runner.started:.0f} s")
 
     # Trace every chain through the netlist
     ports = sorted((bit for bit in design.modules[top].ports if bit.startswith("scan_out[")),
@@ -435,7 +356,7 @@ def main():
     # Build the bench
     write_design_include(arguments.out, design, top, chains)
     models = os.path.join(arguments.out, f"cells_{arguments.simulator}.v")
-    write_models(models, arguments.simulator == "verilator")
+    runner.write_models(models, arguments.simulator == "verilator")
     sources = [models] + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.v")))
     sources += [path for path in (arguments.part, arguments.top) if path]
     sources.append(os.path.join(TOOLS, "scan_shift.sv"))
@@ -453,12 +374,9 @@ def main():
                    "-o", binary] + sources
         simulate = ["vvp", "-n", binary]
     log(f"building with {arguments.simulator}")
-    build_time = run(command, os.path.join(arguments.out, "build.log"), arguments.limit)
+    build_time = runner.run(command, os.path.join(arguments.out, "build.log"), arguments.limit)
     log(f"built in {build_time:.0f} s, shifting {max(len(f) for f, _ in chains.values())} cycles and more")
-    simulation_log = os.path.join(arguments.out, "simulation.log")
-    simulation_time = run(simulate, simulation_log, arguments.limit, echo=True)
-    text = open(simulation_log).read()
-    log(f"simulated in {simulation_time:.0f} s, {time.time() - started:.0f} s in all")
+    simulation_log, text = runner.simulate(simulate, arguments.out, arguments.limit)
     last = text.strip().splitlines()[-1] if text.strip() else ""
     if "SCAN PASS" not in text or "SCAN FAIL" in text:
         fail(f"the simulation did not pass, see {simulation_log} ({last})")
