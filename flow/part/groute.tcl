@@ -16,11 +16,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
 # error while any edge overflows, because a partition that overflows here never routes
 # clean and goes back to placement.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M6 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
+write_db $build_dir/groute_initial.odb
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
@@ -42,10 +42,19 @@ estimate_parasitics -global_routing
 puts [format "route: global route, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Save the repaired routes before filling
+write_db $build_dir/groute_unfilled.odb
+
 # Fill the rows before detailed routing
+# Each threshold has its own implant layer, so every flavour of filler is offered.
 # Decaps placed after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supply
