@@ -82,3 +82,45 @@ output_pct = [0, 10]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+# Supply feed points
+# The chip's bumps form a 40 um checkerboard on M9, VDD where column and row add up even. Each
+# point lies on the M9 strap of its own net under the bump, 1.2 um east (VDD) or west (VSS)
+# of the bump's center.
+[power]
+sources.VDD = [
+  ["M9", 16.6, 12.1], ["M9", 96.6, 12.1], ["M9", 176.6, 12.1], ["M9", 256.6, 12.1],
+  ["M9", 336.6, 12.1], ["M9", 416.6, 12.1], ["M9", 496.6, 12.1], ["M9", 56.6, 52.1],
+  ["M9", 136.6, 52.1], ["M9", 216.6, 52.1], ["M9", 296.6, 52.1], ["M9", 376.6, 52.1],
+  ["M9", 456.6, 52.1], ["M9", 536.6, 52.1], ["M9", 16.6, 92.1], ["M9", 96.6, 92.1],
+  ["M9", 176.6, 92.1], ["M9", 256.6, 92.1], ["M9", 336.6, 92.1], ["M9", 416.6, 92.1],
+  ["M9", 496.6, 92.1], ["M9", 56.6, 132.1], ["M9", 136.6, 132.1], ["M9", 216.6, 132.1],
+  ["M9", 296.6, 132.1], ["M9", 376.6, 132.1], ["M9", 456.6, 132.1], ["M9", 536.6, 132.1],
+  ["M9", 16.6, 172.1], ["M9", 96.6, 172.1], ["M9", 176.6, 172.1], ["M9", 256.6, 172.1],
+  ["M9", 336.6, 172.1], ["M9", 416.6, 172.1], ["M9", 496.6, 172.1], ["M9", 56.6, 212.1],
+  ["M9", 136.6, 212.1], ["M9", 216.6, 212.1], ["M9", 296.6, 212.1], ["M9", 376.6, 212.1],
+  ["M9", 456.6, 212.1], ["M9", 536.6, 212.1], ["M9", 16.6, 252.1], ["M9", 96.6, 252.1],
+  ["M9", 176.6, 252.1], ["M9", 256.6, 252.1], ["M9", 336.6, 252.1], ["M9", 416.6, 252.1],
+  ["M9", 496.6, 252.1], ["M9", 56.6, 292.1], ["M9", 136.6, 292.1], ["M9", 216.6, 292.1],
+  ["M9", 296.6, 292.1], ["M9", 376.6, 292.1], ["M9", 456.6, 292.1], ["M9", 536.6, 292.1],
+  ["M9", 16.6, 332.1], ["M9", 96.6, 332.1], ["M9", 176.6, 332.1], ["M9", 256.6, 332.1],
+  ["M9", 336.6, 332.1], ["M9", 416.6, 332.1], ["M9", 496.6, 332.1],
+]
+sources.VSS = [
+  ["M9", 54.2, 12.1], ["M9", 134.2, 12.1], ["M9", 214.2, 12.1], ["M9", 294.2, 12.1],
+  ["M9", 374.2, 12.1], ["M9", 454.2, 12.1], ["M9", 534.2, 12.1], ["M9", 14.2, 52.1],
+  ["M9", 94.2, 52.1], ["M9", 174.2, 52.1], ["M9", 254.2, 52.1], ["M9", 334.2, 52.1],
+  ["M9", 414.2, 52.1], ["M9", 494.2, 52.1], ["M9", 54.2, 92.1], ["M9", 134.2, 92.1],
+  ["M9", 214.2, 92.1], ["M9", 294.2, 92.1], ["M9", 374.2, 92.1], ["M9", 454.2, 92.1],
+  ["M9", 534.2, 92.1], ["M9", 14.2, 132.1], ["M9", 94.2, 132.1], ["M9", 174.2, 132.1],
+  ["M9", 254.2, 132.1], ["M9", 334.2, 132.1], ["M9", 414.2, 132.1], ["M9", 494.2, 132.1],
+  ["M9", 54.2, 172.1], ["M9", 134.2, 172.1], ["M9", 214.2, 172.1], ["M9", 294.2, 172.1],
+  ["M9", 374.2, 172.1], ["M9", 454.2, 172.1], ["M9", 534.2, 172.1], ["M9", 14.2, 212.1],
+  ["M9", 94.2, 212.1], ["M9", 174.2, 212.1], ["M9", 254.2, 212.1], ["M9", 334.2, 212.1],
+  ["M9", 414.2, 212.1], ["M9", 494.2, 212.1], ["M9", 54.2, 252.1], ["M9", 134.2, 252.1],
+  ["M9", 214.2, 252.1], ["M9", 294.2, 252.1], ["M9", 374.2, 252.1], ["M9", 454.2, 252.1],
+  ["M9", 534.2, 252.1], ["M9", 14.2, 292.1], ["M9", 94.2, 292.1], ["M9", 174.2, 292.1],
+  ["M9", 254.2, 292.1], ["M9", 334.2, 292.1], ["M9", 414.2, 292.1], ["M9", 494.2, 292.1],
+  ["M9", 54.2, 332.1], ["M9", 134.2, 332.1], ["M9", 214.2, 332.1], ["M9", 294.2, 332.1],
+  ["M9", 374.2, 332.1], ["M9", 454.2, 332.1], ["M9", 534.2, 332.1],
+]

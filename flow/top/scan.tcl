@@ -134,7 +134,7 @@ proc scan_keep_end_off_synchronizers {flops} {
   return [concat [lreplace $flops $index $index] [list $last]]
 }
 
-# Stitch the top's own chains by location: three on clk (16 to 18), one on reg_clk (19)
+# Stitch the top's own chains by location: six on clk (20 to 25), one on reg_clk (26)
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set domains {clk {} reg_clk {}}
@@ -149,20 +149,20 @@ proc stitch_scan_chains {} {
     dict lappend domains $root $inst
   }
 
-  # Split clk's flops west to east into three chains of equal length
+  # Split clk's flops west to east into six chains of equal length
   set by_x {}
   foreach inst [dict get $domains clk] {
     lappend by_x [list [lindex [$inst getLocation] 0] $inst]
   }
   set by_x [lmap item [lsort -integer -index 0 $by_x] {lindex $item 1}]
   set total [llength $by_x]
-  for {set chain 0} {$chain < 3} {incr chain} {
-    set first [expr {$chain * $total / 3}]
-    set last [expr {($chain + 1) * $total / 3 - 1}]
+  for {set chain 0} {$chain < 6} {incr chain} {
+    set first [expr {$chain * $total / 6}]
+    set last [expr {($chain + 1) * $total / 6 - 1}]
     set flops [scan_keep_end_off_synchronizers [scan_order [lrange $by_x $first $last]]]
-    scan_thread_chain [expr {16 + $chain}] $flops
+    scan_thread_chain [expr {20 + $chain}] $flops
   }
 
   set flops [scan_keep_end_off_synchronizers [scan_order [dict get $domains reg_clk]]]
-  scan_thread_chain 19 $flops
+  scan_thread_chain 26 $flops
 }

@@ -15,10 +15,25 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC)
 TOP_RUN = rm -f $(TOP_BUILD)/logs/$(1).log; $(TOP_ENV) $(2) /usr/bin/time -f "$(1): %e s, %M kB" \
   -o $(TOP_BUILD)/logs/$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log
 
-# Partition database, the latest of placed, floorplanned or synthesized
-PART_DB ?= $(firstword $(wildcard build/part/placed.odb build/part/pdn.odb build/part/pins.odb \
-  build/part/floorplan.odb))
+# Partition database, the furthest built of routed, clock tree, placed, power grid or floorplan.
+# A routed one brings its SPEF beside it.
+PART_DB ?= $(firstword $(wildcard build/part/final.odb build/part/cts.odb build/part/placed.odb \
+  build/part/pdn.odb build/part/pins.odb build/part/floorplan.odb))
 PART_SDC ?= constraints/attn_part.sdc
+PART_SPEF ?= $(wildcard $(basename $(PART_DB)).spef)
+
+# Layouts merged into the GDS. The platform ships no layout for the fakeram macros, so they stay
+# empty cells. Streaming without the partition's layout takes PART_GDS= and attn_part named in
+# TOP_GDS_ALLOW_EMPTY.
+PART_GDS ?= build/part/final.gds
+TOP_GDS_ALLOW_EMPTY ?= fakeram.*
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_FILES := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_GDS)
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef $(TOP_VIEWS)/attn_part.lef
+
+TOP_PART_ENV = PART_DB=$(PART_DB) PART_SDC=$(PART_SDC) $(if $(PART_SPEF),PART_SPEF=$(PART_SPEF))
 
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv rtl/gen/*.sv)) rtl/part/attn_part.sv
 
@@ -29,12 +44,13 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place
+.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place top-cts top-route top-final
 
 $(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_CONFIG) flow/top/synth_canonicalize.tcl flow/top/synth_report.tcl \
     top-always
 	$(top_stamp)
-$(TOP_BUILD)/stamps/views: $(PART_DB) $(PART_SDC) flow/top/abstract.tcl flow/top/libraries.tcl top-always
+$(TOP_BUILD)/stamps/views: $(PART_DB) $(PART_SPEF) $(PART_SDC) flow/top/abstract.tcl flow/top/libraries.tcl \
+    top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/attn_part.lef \
     flow/top/floorplan.tcl flow/top/scan.tcl flow/top/pins.tcl top-always
@@ -43,6 +59,14 @@ $(TOP_BUILD)/stamps/pdn: $(TOP_BUILD)/2_2_pins.odb flow/top/pdn.tcl top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_3_pdn.odb $(TOP_VIEWS)/attn_part_slow.lib $(TOP_SDC) \
     flow/top/place.tcl flow/top/scan.tcl flow/top/libraries.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_2_place.odb $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_fast.lib \
+    $(TOP_SDC) flow/top/cts.tcl flow/top/timing.tcl flow/top/libraries.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl flow/top/timing.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_route.odb $(wildcard $(PART_GDS)) flow/top/final.tcl flow/top/timing.tcl \
+    top-always
 	$(top_stamp)
 
 # Synthesis, with the partition as a black box
@@ -64,11 +88,11 @@ top-views: $(TOP_VIEWS)/attn_part.lef
 $(TOP_VIEWS)/attn_part.lef $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_typical.lib $(TOP_VIEWS)/attn_part_fast.lib &: $(TOP_BUILD)/stamps/views
 	@test -n "$(PART_DB)" || { echo "top-views: no partition database under build/part"; exit 1; }
 	@mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
-	$(call TOP_RUN,views_slow,TOP_CORNER=slow PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	$(call TOP_RUN,views_slow,TOP_CORNER=slow $(TOP_PART_ENV)) flow/top/abstract.tcl \
 	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
-	$(call TOP_RUN,views_fast,TOP_CORNER=fast PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	$(call TOP_RUN,views_fast,TOP_CORNER=fast $(TOP_PART_ENV)) flow/top/abstract.tcl \
 	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
-	$(call TOP_RUN,views_typical,TOP_CORNER=typical PART_DB=$(PART_DB) PART_SDC=$(PART_SDC)) flow/top/abstract.tcl \
+	$(call TOP_RUN,views_typical,TOP_CORNER=typical $(TOP_PART_ENV)) flow/top/abstract.tcl \
 	  || { rm -f $(TOP_VIEWS)/attn_part.lef; exit 1; }
 
 # Floorplan, scan flops and pins
@@ -87,3 +111,28 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/stamps/pdn
 top-place: $(TOP_BUILD)/3_2_place.odb
 $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/stamps/place
 	$(call TOP_RUN,place,QT_QPA_PLATFORM=offscreen) flow/top/place.tcl || { rm -f $@; exit 1; }
+
+# Clock tree, timing repair and reports
+top-cts: $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(call TOP_RUN,cts) flow/top/cts.tcl || { rm -f $@; exit 1; }
+
+# Global route, repair, fill and detailed route
+top-route: $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
+	$(call TOP_RUN,route) flow/top/route.tcl || { rm -f $@; exit 1; }
+
+# Hand-off files: database, netlist, SPEF, SDC, GDS and picture
+top-final: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
+	@test -z "$(PART_GDS)" || test -f $(PART_GDS) || { echo "top-final: no partition layout at $(PART_GDS)"; exit 1; }
+	$(call TOP_RUN,final,QT_QPA_PLATFORM=offscreen) flow/top/final.tcl || { rm -f $(TOP_BUILD)/final.odb; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	rm -f $@; GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o $(TOP_BUILD)/logs/gds.time \
+	  klayout -zz -rd design_name=attn_engine -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	grep -E "ERROR|WARNING" $(TOP_BUILD)/logs/gds.log || true

@@ -1,0 +1,248 @@
+# Top clock tree
+
+set script_dir [file dirname [info script]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+source $script_dir/timing.tcl
+read_db $build/3_2_place.odb
+set block [ord::get_db_block]
+
+# Load slow and fast timing, with ideal clocks until the tree stands
+set top_corners {slow fast}
+source $script_dir/libraries.tcl
+foreach corner $top_corners {
+  read_liberty -corner $corner $::env(TOP_VIEWS)/attn_part_$corner.lib
+}
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M5
+# The platform's clock resistance suits the lowest layers, and the tree is routed on M4 to M7.
+set_wire_rc -clock -layer M5
+
+# Name the clock port that drives a net through buffers only, or nothing behind a clock gate
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Take the SRAMs off the clock
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the
+# flops. They go back on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeram_256x128 fakeram7_64x256}} {
+    set clock_pin [$inst findITerm clk]
+    if {[$clock_pin getNet] eq "NULL" || [leaf_root [$clock_pin getNet]] ne "clk"} {
+      error "cts: [$inst getName]/clk is not driven from the clk port through buffers"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+puts "cts: [llength $srams] SRAMs taken off the clock"
+
+# Take the partitions off the clock where their views carry an insertion delay
+# Their flops see the clock that long after their clock pins, so the pins must be fed ahead of
+# the top's flops. The tree builder would do it by delaying every other branch, each clock
+# gate's too, with a chain of its own. One chain at the root of the top's tree does the same
+# with far fewer buffers (below).
+set insertion [top_view_insertion slow]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "attn_part"} {
+    lappend partitions $inst
+    if {$insertion > 0} {
+      [$inst findITerm clk] disconnect
+    }
+  }
+}
+puts [format "cts: partition insertion delay %.1f ps" $insertion]
+
+# Build the trees
+# The builder puts the clock gates, and the partitions left on the clock, on a tree of their
+# own and delays the branches that arrive early until the flops behind the gates, the free
+# flops and the partition pins see one arrival. Without that balancing the flops behind a gate
+# were clocked about 145 ps after their free neighbours, and hold repair on the scan chains ran
+# out of buffers (RSZ-0060). Leave out dummy loads, because with two corners loaded the builder
+# picks a fast-corner inverter for them that has no layout master (CTS-0118).
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Hang each SRAM on the clk register tree
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest ungated leaf buffer, so it sees the flops' arrival without a long leaf wire. Hung on
+# the leaf net itself, the bias bank was 100 um from its driver and its clock came 86 ps late.
+set leaves {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {[leaf_root $net] ne "clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend leaves [list $x $y [$iterm getInst]]
+    }
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no ungated leaf of clk for the SRAMs"
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $srams {
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf x y driver
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set name [string map {/ _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_leaf]
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf_net
+  $clock_pin connect $leaf_net
+  set box [$inst getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, fed from %s, nearest leaf buffer %.1f um away" [$inst getName] \
+    [$leaf_net getName] [$feed getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Time with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Balance the partitions against their insertion delay by hand
+# The partitions get a branch of their own from the clock port, buffered along its length.
+# The top's own tree is then delayed at its root by a chain of buffers until the mean arrival
+# at its flops matches the latest partition's pin arrival plus insertion delay, and each
+# earlier partition gets buffers in front of its pin until it matches too.
+proc clock_arrival_at {pin_name} {
+  set pin [sta::get_port_pin_error pin [get_pins $pin_name]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc retime_clock {} {
+  read_sdc $::env(TOP_SDC)
+  estimate_parasitics -placement
+}
+
+if {$insertion > 0} {
+  set port_net [[$block findBTerm clk] getNet]
+  set root_loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend root_loads [$iterm getName]
+  }
+  lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] root_x root_y
+  set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+  set branch [odb::dbNet_create $block partition_clock]
+  $branch setSigType CLOCK
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] partition_clock_root]
+  $driver setLocation $root_x $root_y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $branch
+  foreach inst $partitions {
+    [$inst findITerm clk] connect $branch
+  }
+  repair_clock_nets
+  retime_clock
+
+  # Delay the top's tree to the latest partition
+  set late 0.0
+  foreach inst $partitions {
+    set late [expr {max($late, [clock_arrival_at [$inst getName]/clk] + $insertion)}]
+  }
+  set step 0
+  while {[mean_clock_arrival clk slow] < $late - 5.0 && $step < 60} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$port_net getName] -load_pins $root_loads \
+      -location $root_location -buffer_name clock_delay_$step
+    set root_loads [list clock_delay_$step/A]
+    incr step
+    retime_clock
+  }
+  puts [format "cts: %d buffers ahead of the tree, flops at %.1f ps, latest partition at %.1f ps" \
+    $step [mean_clock_arrival clk slow] $late]
+
+  # Delay each earlier partition to the flops
+  foreach inst $partitions {
+    set name [$inst getName]
+    set step 0
+    while {[clock_arrival_at $name/clk] + $insertion < [mean_clock_arrival clk slow] - 5.0 && $step < 30} {
+      lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name/clk] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 2.0}]] \
+        -buffer_name ${name}_clock_delay_$step
+      incr step
+      retime_clock
+    }
+    puts [format "cts: %s/clk at %.1f ps with %d delay buffers, %.1f ps with its insertion" $name \
+      [clock_arrival_at $name/clk] $step [expr {[clock_arrival_at $name/clk] + $insertion}]]
+  }
+}
+puts [format "cts: before repair, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" \
+  [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/cts_before_repair_setup.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/cts_before_repair_hold.rpt
+
+# Repair setup, then hold
+# The SRAM inputs need 50 ps of hold by their Liberty, which the repair meets like any other
+# check. Most hold repairs are on scan chain steps between flops on different branches, about
+# one buffer for each flop, so the buffer limit is raised from 20% to 40% of the instances. The
+# margin for routed wires is added at global route.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+write_db $build/4_cts.odb
+
+# Report the tree and the timing
+report_top_clocks cts
+report_top_timing cts
+report_design_area

@@ -1,0 +1,120 @@
+# Top timing reports
+
+set top_script_dir [file dirname [info script]]
+
+# Load slow and fast timing with the built tree
+# Both corners share one session, so that hold is repaired at the fast corner while setup is
+# repaired at the slow one. The partitions come in as their timing views.
+proc load_top_timing {} {
+  global top_corners
+  set top_corners {slow fast}
+  uplevel #0 [list source $::top_script_dir/libraries.tcl]
+  foreach corner $top_corners {
+    read_liberty -corner $corner $::env(TOP_VIEWS)/attn_part_$corner.lib
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+}
+
+# Read the constraints at a core period in ps
+proc set_core_period {period} {
+  set ::env(CORE_PERIOD) $period
+  read_sdc $::env(TOP_SDC)
+}
+
+# Report the tree: skew, register arrival and partition arrival per clock and corner
+# Each partition's arrival counts its view's insertion delay (max_clock_tree_path), so it
+# compares with the mean arrival at the top's own registers.
+proc report_top_clocks {stage} {
+  set reports $::env(TOP_BUILD)/reports
+  set block [ord::get_db_block]
+  puts [format "%s: worst skew %.1f ps, partitions' insertion included" $stage \
+    [sta::worst_clock_skew -setup -include_internal_latency]]
+  foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner -include_internal_latency -digits 1 \
+      > $reports/${stage}_skew_$corner.rpt
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1 \
+      > $reports/${stage}_latency_$corner.rpt
+    foreach clock {clk reg_clk} {
+      puts [format "%s: %s %s, mean register arrival %.1f ps" $stage $corner $clock \
+        [mean_clock_arrival $clock $corner]]
+    }
+    set partitions {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "attn_part"} {
+        lappend partitions [$inst getName]
+      }
+    }
+    set insertion [top_view_insertion $corner]
+    foreach name [lsort $partitions] {
+      set pin [sta::get_port_pin_error pin [get_pins $name/clk]]
+      set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+      puts [format "%s: %s %s/clk arrival %.1f ps, with the view's insertion %.1f ps" $stage $corner $name \
+        $arrival [expr {$arrival + $insertion}]]
+    }
+  }
+}
+
+# Read a partition view's insertion delay in ps, the mean of rise and fall as the tree builder takes it
+proc top_view_insertion {corner} {
+  set source [open $::env(TOP_VIEWS)/attn_part_$corner.lib]
+  set text [read $source]
+  close $source
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $text -> rise fall]} {
+    return 0.0
+  }
+  return [expr {($rise + $fall) / 2.0}]
+}
+
+# Report setup at 980 and 943 ps and hold at both corners, with path reports
+proc report_top_timing {stage} {
+  set reports $::env(TOP_BUILD)/reports
+  foreach period {980 943} {
+    set_core_period $period
+    report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+      -fields {slew cap input_pin fanout} -digits 1 > $reports/${stage}_paths_$period.rpt
+    puts [format "%s: setup at %d ps (slow), wns %.1f ps, tns %.1f ps" $stage $period \
+      [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
+    report_checks -path_delay max -scenes slow -group_path_count 1 -format end -digits 1
+  }
+  set_core_period 980
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+      -fields {slew cap input_pin fanout} -digits 1 > $reports/${stage}_hold_$corner.rpt
+    puts [format "%s: hold at %s, wns %.1f ps, tns %.1f ps" $stage $corner \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/${stage}_electrical.rpt
+  puts "$stage: electrical violations in ${stage}_electrical.rpt:\
+    [llength [regexp -all -inline -line {VIOLATED} [read_text $reports/${stage}_electrical.rpt]]] lines"
+}
+
+proc read_text {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  return $text
+}
+
+# Connect new cells to the supplies and check that none is left off
+proc connect_supplies {} {
+  global_connect
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+        incr open_pins
+      }
+    }
+  }
+  if {$open_pins} {
+    error "supplies: $open_pins supply pins are not on VDD or VSS"
+  }
+}

@@ -19,33 +19,48 @@ the north edge, the four partitions in a row below it.*
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full size; neither is
-routed. The RTL is not frozen. Bench and mutant figures come from commit `bf5d260`; partition placement figures
-come from a clean CI run at commit `1c877a3`, and the top's from the flow files committed at `164633a`.
+The design is not signed off. The RTL is frozen at commit `03e8ce8`: the RTL of both levels and
+the bench have not changed since, and later work goes into the flow. Both levels are synthesized
+at full size and placed, and both have clock trees. The partition is routed globally without
+overflow, and its detailed route, GDS and first whole `signoff run` are in progress, as are the
+top's routing and sign-off. Partition figures come from the flow run recorded in
+`runs/part-route.rst` (RTL of `d8ff5be`, flow of `3f2519e`). Bench and coverage figures come from
+`signoff run --only design,bench,coverage` at `03e8ce8`, and mutant figures from `make mutants`
+at `7b9ddfa`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` under `make bench` |
-| Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS +4.2 ps, TNS 0 after placement (ideal clock) | `make part-ci` at `1c877a3`, runs/part-place.rst |
-| Core clock 0.980 ns, top | WNS +1.4 ps, TNS 0 after placement (ideal clock) | `make top-place` with the flow of `164633a`, runs/top-place.rst |
-| 0.943 ns (ECO revision), reported beside it | partition -32.8 ps, top -35.6 ps | same runs |
-| Partition utilization 53% | 52.93% placed | `make part-check` at `1c877a3` |
-| Outline 1.6:1, long side north | 550.80 x 344.25 um (1.600) | `make top-floorplan` |
-| Channels between partitions at most 12 um | 10.10 um | `make top-floorplan` |
-| SLVT at most 32% of cells | partition 22.9% (`1c877a3`), top 19.5% of placed cells | placed databases |
-| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,677, top 43,156 synthesized | `make part-synth`, `make top-synth` at `164633a` |
-| Bench passes on RTL (6 runs) | 6 of 6 pass | `make bench` |
+| Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` |
+| Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS -27.2 ps, TNS -230.2 ps at global route (clock tree built) | runs/part-route.rst |
+| Hold, fast corner, partition | -71.7 ps at global route | runs/part-route.rst |
+| Core clock 0.980 ns, top | +0.4 ps at global route after repair, with views of an untimed partition | runs/top-route.rst |
+| Partition utilization 53% | 53.20% placed | `make part-check` |
+| Outline 1.6:1, long side north | 550.368 x 343.980 um (1.600) | `make top-floorplan`, `tools/check_top.tcl` |
+| Channels between partitions at most 12 um | 10.152 um | `tools/check_top.tcl` |
+| SLVT at most 32% of cells | partition 22.6% placed, top 22.1% placed | `make part-check`, `tools/check_top.tcl` |
+| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,678, top 43,429 synthesized | `make part-synth`, `make top-synth` |
+| Bench passes on RTL (6 runs) | 6 of 6 pass (10 of 10 items) | `make bench` |
+| Coverage, lines and branches at 90% | top 99.18% and 98.57%, partition 99.44% and 99.53% | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` at `7b9ddfa` |
-| Scan chains of at most about 2,000 flops | partition 4 chains of 2,445; top 3 clk chains of 3,372 and one reg_clk chain of 96 | `make part-check`, `make top-place` |
-| Routing, DRC, LVS, IR drop, power, hold at the fast corner | not run yet | |
+| Scan chains of at most about 2,000 flops | partition 5 of 1,956; top 6 of 1,686 or 1,687 and one reg_clk chain of 96 | `make part-check`, `make scan-shift` on placed netlists |
+| Scan shift through every chain | passes on the placed netlists of both levels | `make scan-shift` |
+| No control output unknown after reset (four-state) | passes on the RTL and on the synthesized top with the placed partition | `make fourstate` |
+| Routing, DRC, LVS, IR drop, power, flat timing | not finished | |
 
 ## What is open
 
-- Both levels meet 0.980 ns after placement with an ideal clock (partition +4.2 ps, top +1.4 ps)
-  and miss 0.943 ns (partition -32.8 ps in the state update's operand select, top -35.6 ps).
-- The partition synthesizes to 83,677 cells against the planned 26,000 and the specification's
-  52,000 (1.5 times allowed), and the top to 43,156 against 15,000 planned and 30,000 in the
-  specification. The four state records, the value accumulator and the result buffers dominate.
+- The partition synthesizes to 83,678 cells against the planned 26,000 and the specification's
+  52,000 (1.5 times allowed). The four state records, the value accumulator and the drain
+  dominate. `signoff/pending` lists it.
+- In the partition, the flops behind one clock gate of a state slot are spread over up to 80 um,
+  and the tree gave each gate leaf nets of that size. With global-route parasitics their clock
+  slew reached 357 ps and scan steps into them failed hold by up to 91.7 ps, which hold repair
+  cannot mend. Leaf clusters of at most 10 sinks and 20 um are being tried at the clock tree
+  (`flow/part/cts.tcl`, not yet committed as the flow).
+- The top's tree spreads its registers' clock arrivals over 187 ps, which costs about one hold
+  buffer for each scan step. Its hold repair at global route did not finish and is left to the
+  clock tree and the routed database.
+- Both levels miss 0.943 ns (ECO revision) at placement; figures are in the run records.
 - Two mutants survive the bench. An inverted gate-ready value in the result stage
   (`attn_result_stage.sv:164`) only delays an output beat by a cycle under backpressure, which the
   specification leaves free; a bounded check of the result stage showed that delay. A stuck
@@ -55,13 +70,12 @@ come from a clean CI run at commit `1c877a3`, and the top's from the flow files 
 - Verilator 5.046 misplaces data in the negative-offset indexed part-select that Yosys writes for
   an assignment to a part-select with a signal index. The RTL writes such assignments through
   constant indices, so the RTL as Yosys reads it simulates like the RTL.
-- The partition's four scan chains hold 2,445 flops each and the top's three clk chains 3,372; more
-  chains need more scan ports at both levels.
 - The flow's own SDC mode (scan_en and test_mode free) carries a multicycle path on scan_en in
-  the partition and a false path from scan_en and test_mode at the top; no proof or assertion
-  stands behind them yet. Sign-off modes hold both inputs by case analysis instead.
-- Clock trees, routing, GDS, the hand-off views, the full sign-off and the ECO revision have not
-  been started.
+  the partition and a false path from scan_en and test_mode at the top. Every functional bench
+  run asserts that both inputs stay low, and the scan shift bench asserts that scan_en changes
+  only while the clock runs at the shift rate.
+- The die outline for the locked limits is 550.368 x 343.980 um (189,315.6 um2), from the top
+  floorplan at 53% partition utilization and 1.6:1.
 
 Every open item that a check reports is listed in `signoff/pending` with its figure.
 
@@ -73,12 +87,16 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes from a clean checkout on 15 cores): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
-| `make bench` | sign-off of sources, bench and mutants for both levels |
+| `make ci` | the test command (40 minutes from a clean checkout on 15 cores at `164633a`, before coverage joined it): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make top-place` | top synthesis, partition views, floorplan, grid, placement |
+| `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, routing, GDS |
 | `make early` | constraints and taps before routing, on both levels |
+| `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make checks`, `make scan-shift`, `make fourstate` | the project's own checks: floorplans, clock trees, flat timing, scan shift, four-state reset |
 
 Build results go to `build/`, which is not committed.
 
@@ -89,7 +107,7 @@ Build results go to `build/`, which is not committed.
 | `rtl/part`, `rtl/top`, `rtl/common`, `rtl/gen` | RTL of the partition, the top, the wrappers and the generated tables |
 | `sim` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb` | self-checking top-level testbench |
-| `model`, `tools` | reference model, table and case generators, model self-test, floorplan check |
+| `model`, `tools` | reference model, table and case generators, model self-test, the project's own checks |
 | `tests/cases` | directed arithmetic cases from the reference model |
 | `constraints`, `flow` | SDC of both levels, flow settings and Tcl stages |
 | `signoff`, `designs` | sign-off configurations, the locked limits and the open items |
