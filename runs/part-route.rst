@@ -67,5 +67,21 @@ span that distance (14 sinks, 34.9 fF of wire). On M4 and M5 at about 20 ohm
 per um that is a wire of about 100 ps. The placement estimate, which takes the
 clock wires at M5's resistance on a Steiner tree, did not show it. Hold repair
 could not mend these paths (``RSZ-0064``), because the late capture clock is
-the cause. The fix is to keep leaf clusters small: a second run of the clock
-tree with clusters of at most 10 sinks and 20 um is recorded below.
+the cause.
+
+A second clock tree with register clusters of at most 10 sinks and 20 um
+(``-sink_clustering_size 10 -sink_clustering_max_diameter 20``) repaired to
++4.7 ps setup and +2.5 ps hold with 4,813 hold buffers, and its global route
+needed 27 extra rounds. Its hold before repair at global route was no better
+(-104.9 ps), on the same kind of path::
+
+   clkbuf_1_0__f_u_slots/g_slot[2].g_word[0].g_pair[2].g_piece.piece_clock/Y
+     41.7 fF   slew 10.0 ps
+   u_slots/g_slot[2].g_word[0].g_pair[2].g_piece.stored_piece[6]$_DFF_P_/CLK
+     slew 334.5 ps   wire 111.2 ps
+
+The cluster limits reach the register tree, not the small trees behind the
+clock gates, whose leaves still span a gate's whole group. The run was stopped
+and the flow kept the first tree. What is left to try is to keep each gate's
+flops together, by a clone of the gate for each region of its flops or by a
+placement region per slot piece.

@@ -167,6 +167,7 @@ proc clock_arrival_at {pin_name} {
 proc retime_clock {} {
   read_sdc $::env(TOP_SDC)
   estimate_parasitics -placement
+  sta::worst_slack -max
 }
 
 if {$insertion > 0} {
@@ -187,6 +188,8 @@ if {$insertion > 0} {
   foreach inst $partitions {
     [$inst findITerm clk] connect $branch
   }
+  # Estimate the new branch before buffering it, or repair_clock_nets stops on EST-0104
+  estimate_parasitics -placement
   repair_clock_nets
   retime_clock
 
@@ -199,7 +202,9 @@ if {$insertion > 0} {
   while {[mean_clock_arrival clk slow] < $late - 5.0 && $step < 60} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$port_net getName] -load_pins $root_loads \
       -location $root_location -buffer_name clock_delay_$step
-    set root_loads [list clock_delay_$step/A]
+    # insert_buffer appends a number to the name it is given
+    set created [get_full_name [lindex [get_cells clock_delay_${step}*] 0]]
+    set root_loads [list $created/A]
     incr step
     retime_clock
   }
