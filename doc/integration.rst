@@ -20,7 +20,7 @@ to east:
 #. ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[255]``
 
 These 646 pins are on M5 at a 0.48 um pitch and centered on the edge. The first
-and last pin centers are 309.6 um apart, which leaves about 120.6 um to each
+and last pin centers are 309.6 um apart, which leaves about 120.4 um to each
 corner of the outline.
 
 The register port, the clocks, the resets and the scan pins are on the west
@@ -164,11 +164,13 @@ connections, and the top's straps run on M8 (horizontal) and M9 (vertical).
 
 The engine is fed on its M9 straps at a regular array of points with a 40 um
 pitch in both directions, centered on the block. VDD and VSS alternate in a
-checkerboard. For the outline of 550.80 x 344.25 um that is 14 columns at
-x = 15.4 + 40i um (i = 0 to 13) and 9 rows at y = 12.1 + 40j um (j = 0 to 8),
+checkerboard. For the outline of 550.368 x 343.980 um that is 14 columns at
+x = 15.18 + 40i um (i = 0 to 13) and 9 rows at y = 11.99 + 40j um (j = 0 to 8),
 from the south-west corner, with VDD where i + j is even and VSS where it is odd, 63
 points each. The chip must provide a bump or an upper-level strap at every
-point. The positions follow the final outline in the LEF.
+point. The positions follow the final outline in the LEF. The sign-off
+configuration feeds each point on the nearest M9 strap of its own net, within
+1.5 um of the position above.
 
 The static drop limit is 3% per rail (18.9 mV) from these points down to the
 cells. It is shared out as 2.0% for the top, from the feed points to the

@@ -406,11 +406,11 @@ flops, which replace them before placement.
      - 4 x 16.72 x 84.00 um
      - 5,617.9 um2
    * - Core
-     - 2,165 sites of 0.054 um by 977 rows of 0.270 um
-     - 116.91 x 263.79 um (30,840 um2)
+     - 2,164 sites of 0.054 um by 976 rows of 0.270 um
+     - 116.856 x 263.52 um (30,793.9 um2)
    * - Die
      - core with margins of 20 sites and 4 rows (1.08 um)
-     - 119.07 x 265.95 um
+     - 119.016 x 265.680 um
    * - Utilization
      - cells, scan flops, taps and macros over the core
      - 52.86%
@@ -431,10 +431,10 @@ Top and outline
 A strip 73.98 um tall along the north edge holds the stream registers under
 their pins, the address generators, the two buffers side by side at its center
 (66.5 um wide and 46.8 um tall) and the output gate beside the gate buffer. The
-bias bank (84 um tall) stands at the north-west corner, in a column 39.74 um wide
+bias bank (84 um tall) stands at the north-west corner, in a column 39.312 um wide
 that runs down the west edge beside partition 0. That column also holds the
 register port, its synchronizers, the reset synchronizers and the clock entry.
-The partitions stand in a row under the strip, ports up, 10.1 um apart.
+The partitions stand in a row under the strip, ports up, 10.152 um apart.
 
 .. list-table:: Outline (top floorplan from the first synthesis)
    :header-rows: 1
@@ -443,30 +443,30 @@ The partitions stand in a row under the strip, ports up, 10.1 um apart.
      - Derivation
      - Value
    * - Partition row
-     - 39.74 + 4 x 119.07 + 3 x 10.10 um
-     - 546.32 um
+     - 39.312 + 4 x 119.016 + 3 x 10.152 um
+     - 546.048 um
    * - Height
-     - 73.98 + 265.95 um
-     - 339.93 um
+     - 73.98 + 265.68 um
+     - 339.66 um
    * - Outline with core margins of 2.16 um
      -
-     - 550.80 x 344.25 um, 1.60:1, long side north
+     - 550.368 x 343.980 um, 1.60:1, long side north
    * - Channels between partitions
      - specification's limit 12 um
-     - 10.10 um
+     - 10.152 um
    * - North pins
      - 646 pins at 0.48 um
-     - 309.6 um span, 120.6 um from each corner
+     - 309.6 um span, 120.4 um from each corner
    * - Top cells and macros
-     - 5,983 + 1,404 + 2 x 1,556 um2
-     - 10,499 um2
+     - 6,021 + 1,404 + 2 x 1,556 um2
+     - 10,537 um2
    * - Top utilization
-     - 10,499 / (185,765 - 4 x 31,667) um2
-     - 17%
+     - 10,537 / (185,471 - 4 x 31,620) um2
+     - 18%
 
 The top is sized by the partition row and by the routing over its buffers. The
 strip is 73.98 um tall, which leaves 13.5 um of routing rows above and below the
-46.8 um buffers, and the west column is widened to 39.74 um to keep the outline
+46.8 um buffers, and the west column is widened to 39.312 um to keep the outline
 at 1.6:1. A first
 floorplan with a 62.64 um strip overflowed global routing above the partitions
 and missed 0.980 ns by 260 ps after placement. Its low utilization leaves room for the buffers and
@@ -476,8 +476,9 @@ and crosses the partitions on M7. M8 and M9 carry power only. Each
 top-to-partition net goes from flop to flop in one cycle over at most about
 250 um, and a bus that runs further gets a pipeline stage in the strip.
 
-``tools/check_floorplan`` checks the partition utilization, the channel widths
-and the outline ratio of a floorplan against these rules.
+``tools/check_floorplan.tcl`` checks the partition's utilization and pins
+against these rules, and ``tools/check_top.tcl`` the top's outline ratio,
+channel widths, partition row and pin order.
 
 
 Power grid
