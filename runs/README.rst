@@ -22,8 +22,22 @@ bench 1            attn_engine  RTL simulation    n/a       n/a       n/a       
 bench 2            attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         bench-integration.rst
 mutants 1          attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         mutants-part-select.rst
 mutants 2          attn_engine  RTL simulation    n/a       n/a       n/a        n/a         n/a      n/a         mutants-part-select.rst
+place 5            attn_part    placement         -95.4     -2,586    not run    8           not run  15,370      part-route.rst
+cts 1              attn_part    clock tree        -1.4      -1.4      +2.5       n/a         not run  17,173      part-route.rst
+groute 1           attn_part    global route      -27.2     -230.2    -71.7      0           not run  17,173      part-route.rst
+droute 1           attn_part    detailed route    n/a       n/a       n/a        0           41,147   17,173      part-route.rst
+cts 2              attn_part    clock tree        +4.7      0         +2.5       n/a         not run  17,071      part-route.rst
+groute 2           attn_part    global route      -131.9    n/a       -104.9     0           not run  17,071      part-route.rst
+cts 1              attn_engine  clock tree        -9.5      n/a       -5.7       n/a         not run  n/a         top-route.rst
+route 1            attn_engine  global route      n/a       n/a       n/a        overflow    not run  n/a         top-route.rst
+route 2            attn_engine  global route      +0.4      n/a       -83.1      0           not run  n/a         top-route.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
 8.04% of tiles); that of place 3 is the count of overflowing global-route edges. The top's area
-excludes the four partitions.
+excludes the four partitions. From place 5 on, area is the design area that the
+stage reports (cells, taps and macros). Groute 1 and 2 give their figures before
+repair where the stage did not finish its repair (groute 2, stopped), and after
+it otherwise. Droute 1 gives the violations after the router's first pass; it was
+killed in its second. The top's cts 1 and route runs used partition views
+without clock insertion delay.

@@ -85,3 +85,28 @@ clock gates, whose leaves still span a gate's whole group. The run was stopped
 and the flow kept the first tree. What is left to try is to keep each gate's
 flops together, by a clone of the gate for each region of its flops or by a
 placement region per slot piece.
+
+Detailed route
+--------------
+
+``droute.tcl`` on 8 threads took 70.8 minutes for its first pass and left
+41,147 violations, with 29.8 GB in use (peak 31.4 GB)::
+
+   Completing 100% with 33224 violations.
+   elapsed time = 01:10:39, memory = 29851.06 (MB).
+   [INFO DRT-0199]   Number of violations = 41147.
+
+Thirty minutes into the second pass, 32,170 remained. At 34.3 GB the process
+was then killed by the kernel's out-of-memory handler, while the top's flow
+and a bench compile ran beside it::
+
+   Out of memory: Killed process 24997 (openroad.bin) total-vm:35182808kB, anon-rss:34293124kB
+
+So the partition has no routed database yet, and neither GDS nor a sign-off
+run of its own. At this rate each pass takes an hour or more, and a partition
+that routes in the time of a flow run needs far fewer violations after the
+first pass. The causes still to be separated are the density of pins in the
+lanes and state slots (M2 at 50% and M3 at 61% of their tracks after global
+routing), the 5,212 hold buffers of the clock tree, most of them on scan
+steps, and the scattered clock-gate groups above. Detailed routing of the
+partition must run alone on this machine, or on fewer threads.

@@ -22,11 +22,12 @@ the north edge, the four partitions in a row below it.*
 The design is not signed off. The RTL is frozen at commit `03e8ce8`: the RTL of both levels and
 the bench have not changed since, and later work goes into the flow. Both levels are synthesized
 at full size and placed, and both have clock trees. The partition is routed globally without
-overflow, and its detailed route, GDS and first whole `signoff run` are in progress, as are the
-top's routing and sign-off. Partition figures come from the flow run recorded in
-`runs/part-route.rst` (RTL of `d8ff5be`, flow of `3f2519e`). Bench and coverage figures come from
-`signoff run --only design,bench,coverage` at `03e8ce8`, and mutant figures from `make mutants`
-at `7b9ddfa`.
+overflow, but its first detailed route left 41,147 violations after a 71-minute first pass and was
+killed by the out-of-memory handler in its second, so neither level has a routed database, GDS or
+a whole `signoff run` yet (`runs/part-route.rst`). The top's routing is being brought up on
+views of the globally routed partition. Partition figures come from the flow run recorded in
+`runs/part-route.rst` (RTL of `d8ff5be`, flow of `3f2519e`). Bench, coverage and mutant figures
+come from `signoff run --only design,bench,coverage,mutants` on the top at `03e8ce8`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -41,22 +42,27 @@ at `7b9ddfa`.
 | Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,678, top 43,429 synthesized | `make part-synth`, `make top-synth` |
 | Bench passes on RTL (6 runs) | 6 of 6 pass (10 of 10 items) | `make bench` |
 | Coverage, lines and branches at 90% | top 99.18% and 98.57%, partition 99.44% and 99.53% | `make bench` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; two survivors | `make mutants` at `7b9ddfa` |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; the same two survivors | `signoff run --only mutants` at `03e8ce8` |
 | Scan chains of at most about 2,000 flops | partition 5 of 1,956; top 6 of 1,686 or 1,687 and one reg_clk chain of 96 | `make part-check`, `make scan-shift` on placed netlists |
 | Scan shift through every chain | passes on the placed netlists of both levels | `make scan-shift` |
 | No control output unknown after reset (four-state) | passes on the RTL and on the synthesized top with the placed partition | `make fourstate` |
-| Routing, DRC, LVS, IR drop, power, flat timing | not finished | |
+| Detailed routing, DRC, LVS, IR drop, power, flat timing | not reached: the partition's detailed route did not finish | runs/part-route.rst |
 
 ## What is open
 
 - The partition synthesizes to 83,678 cells against the planned 26,000 and the specification's
   52,000 (1.5 times allowed). The four state records, the value accumulator and the drain
   dominate. `signoff/pending` lists it.
+- The partition's detailed route does not converge in the time of a flow run: 41,147 violations
+  after the first pass (71 minutes, 30 GB on 8 threads), and the second pass was killed for memory
+  at 34 GB while the top's flow ran beside it. Until it routes, neither level has GDS, extracted
+  timing, IR drop, DRC, LVS or a whole sign-off run, and the flat timing, clock and scan checks
+  have run only on placed databases.
 - In the partition, the flops behind one clock gate of a state slot are spread over up to 80 um,
-  and the tree gave each gate leaf nets of that size. With global-route parasitics their clock
+  and the tree gives each gate leaf nets of that size. With global-route parasitics their clock
   slew reached 357 ps and scan steps into them failed hold by up to 91.7 ps, which hold repair
-  cannot mend. Leaf clusters of at most 10 sinks and 20 um are being tried at the clock tree
-  (`flow/part/cts.tcl`, not yet committed as the flow).
+  cannot mend. Smaller register clusters did not help (hold -104.9 ps); keeping each gate's flops
+  together is the next step.
 - The top's tree spreads its registers' clock arrivals over 187 ps, which costs about one hold
   buffer for each scan step. Its hold repair at global route did not finish and is left to the
   clock tree and the routed database.
