@@ -46,3 +46,34 @@ routing then found 3,620 violating endpoints and rerouted the nets of every
 buffer it added incrementally. It had printed no progress after 37 minutes
 and was stopped. Hold is now repaired at the clock tree and on the routed
 database only.
+
+Clock tree against the partition's insertion delay
+--------------------------------------------------
+
+With views written from the globally routed partition, which carry a clock
+insertion delay of 398.6 ps (slow) and 287.0 ps (fast) from the partition pin,
+the tree stage balances the partitions by hand: the four partition pins get a
+buffered branch of their own from the clock port, the top's own tree is
+delayed at its root until its flops arrive with the latest partition, and the
+earlier partitions get delay buffers in front of their pins. Its first run
+stopped on ``[ERROR EST-0104] inconsistent parasitics state`` in
+``repair_clock_nets``, because the new branch had no estimate, and then read no
+arrival at the partition pins until the timing was updated. Both are fixed.
+
+::
+
+   cts: 12 buffers ahead of the tree, flops at 862.1 ps, latest partition at 867.0 ps
+   cts: slow clk, mean register arrival 873.4 ps
+   cts: slow u_part2/clk arrival 433.3 ps, with the view's insertion 849.3 ps
+   cts: fast clk, mean register arrival 542.9 ps
+   cts: fast u_part3/clk arrival 312.8 ps, with the view's insertion 611.3 ps
+   cts: setup at 980 ps (slow), wns -43.0 ps, tns -75.7 ps
+   cts: hold at fast, wns -7.3 ps, tns -542.2 ps
+
+At the slow corner the partitions' flops now arrive within 24 ps of the top's,
+but at the fast corner they arrive 36 to 68 ps after them, because the
+balancing is done at the slow corner and the partition's own tree shrinks less
+from slow to fast than the top's delay chain does. The top's insertion of
+873 ps costs 5% on each side of every path whose clock paths part at the port.
+The stage took 43 minutes, most of it in the balancing loop, which times the
+design again after each delay buffer.
