@@ -77,3 +77,19 @@ from slow to fast than the top's delay chain does. The top's insertion of
 873 ps costs 5% on each side of every path whose clock paths part at the port.
 The stage took 43 minutes, most of it in the balancing loop, which times the
 design again after each delay buffer.
+
+Global route on the balanced tree
+---------------------------------
+
+Global routing cleared its overflow in 9.7 minutes. With global-route
+parasitics, before and after the setup repair::
+
+   route: after global route, setup wns -131.6 ps (slow), hold wns -133.0 ps (fast)
+   groute: setup at 980 ps (slow), wns -140.2 ps, tns -660.8 ps
+   groute: setup at 943 ps (slow), wns -177.2 ps, tns -2364.3 ps
+   groute: hold at fast, wns -132.1 ps, tns -125034.0 ps
+
+Hold misses on thousands of endpoints by up to 132 ps, the same size as the
+partition's misses that were traced to long leaf nets behind clock gates, and
+the setup repair did not gain against the rerouted wires. Detailed routing was
+started from this database.
