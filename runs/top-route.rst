@@ -93,3 +93,16 @@ Hold misses on thousands of endpoints by up to 132 ps, the same size as the
 partition's misses that were traced to long leaf nets behind clock gates, and
 the setup repair did not gain against the rerouted wires. Detailed routing was
 started from this database.
+
+Detailed route
+--------------
+
+The first pass of detailed routing on 4 threads took about 70 minutes and left
+25,160 violations at 15 GB::
+
+   Completing 100% with 18792 violations.
+   [INFO DRT-0199]   Number of violations = 25160.
+
+Its later passes had not ended when the session stopped, so the top has no
+routed database, GDS or sign-off run yet. Like the partition, the top needs a
+first pass with far fewer violations before its detailed route fits a flow run.
