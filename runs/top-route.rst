@@ -97,8 +97,8 @@ started from this database.
 Detailed route
 --------------
 
-The first pass of detailed routing on 4 threads took about 70 minutes and left
-25,160 violations at 15 GB::
+The first pass of detailed routing on 4 threads took 92 minutes and left
+25,160 violations (peak 16.9 GB)::
 
    Completing 100% with 18792 violations.
    [INFO DRT-0199]   Number of violations = 25160.
