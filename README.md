@@ -24,8 +24,9 @@ the bench have not changed since, and later work goes into the flow. Both levels
 at full size and placed, and both have clock trees. The partition is routed globally without
 overflow, but its first detailed route left 41,147 violations after a 71-minute first pass and was
 killed by the out-of-memory handler in its second, so neither level has a routed database, GDS or
-a whole `signoff run` yet (`runs/part-route.rst`). The top's routing is being brought up on
-views of the globally routed partition. Partition figures come from the flow run recorded in
+a whole `signoff run` yet (`runs/part-route.rst`). The top, on views of the globally routed
+partition, routes globally without overflow, and its first detailed-route pass left 25,160
+violations after 92 minutes (`runs/top-route.rst`). Partition figures come from the flow run recorded in
 `runs/part-route.rst` (RTL of `d8ff5be`, flow of `3f2519e`). Bench, coverage and mutant figures
 come from `signoff run --only design,bench,coverage,mutants` on the top at `03e8ce8`.
 
