@@ -89,7 +89,7 @@ $(PART_BUILD)/placed.odb: $(PART_BUILD)/stamps/place
 	$(call part_timed,$(PART_OPENROAD) -log $(PART_BUILD)/logs/place.log flow/part/place.tcl,place)
 
 # Clock tree and routing, timed at the slow and fast corners
-# Detailed routing runs on 8 threads, the other stages on 4.
+# Detailed routing runs on 10 threads, the other stages on 4.
 PART_CORNERS_ENV = PART_CORNERS="slow fast"
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
@@ -99,7 +99,7 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
 	$(call part_timed,$(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/groute.log flow/part/groute.tcl,groute)
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
-	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 8,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
+	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 10,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
 
 # Extract, report and write the netlist, SPEF, SDC and DEF
 $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef &: $(PART_BUILD)/stamps/final

@@ -7,13 +7,14 @@ TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/asap7/attn_engine/base
 TOP_CONFIG := $(abspath flow/top/config.mk)
 TOP_SDC := constraints/attn_engine.sdc
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_OPENROAD := openroad -exit -no_splash -threads 4
+TOP_OPENROAD := openroad -exit -no_splash
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC)
 
-# Run one stage in a session of its own, with its log and its time. A stage that fails removes
-# its database, because its script saves it before the reports.
+# Run one stage in a session of its own, with its log and its time, on 4 threads unless a third
+# argument names another count. A stage that fails removes its database, because its script
+# saves it before the reports.
 TOP_RUN = rm -f $(TOP_BUILD)/logs/$(1).log; $(TOP_ENV) $(2) /usr/bin/time -f "$(1): %e s, %M kB" \
-  -o $(TOP_BUILD)/logs/$(1).time $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1).log
+  -o $(TOP_BUILD)/logs/$(1).time $(TOP_OPENROAD) -threads $(or $(3),4) -log $(TOP_BUILD)/logs/$(1).log
 
 # Partition database, the furthest built of routed, clock tree, placed, power grid or floorplan.
 # A routed one brings its SPEF beside it.
@@ -44,7 +45,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place top-cts top-route top-final
+.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place top-cts top-groute top-route top-final
 
 $(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_CONFIG) flow/top/synth_canonicalize.tcl flow/top/synth_report.tcl \
     top-always
@@ -63,7 +64,9 @@ $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_3_pdn.odb $(TOP_VIEWS)/attn_part_slow.
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_2_place.odb $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_fast.lib \
     $(TOP_SDC) flow/top/cts.tcl flow/top/timing.tcl flow/top/libraries.tcl top-always
 	$(top_stamp)
-$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl flow/top/timing.tcl top-always
+$(TOP_BUILD)/stamps/groute: $(TOP_BUILD)/4_cts.odb flow/top/groute.tcl flow/top/timing.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl flow/top/timing.tcl top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_route.odb $(wildcard $(PART_GDS)) flow/top/final.tcl flow/top/timing.tcl \
     top-always
@@ -117,10 +120,15 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call TOP_RUN,cts) flow/top/cts.tcl || { rm -f $@; exit 1; }
 
-# Global route, repair, fill and detailed route
+# Global route, repair and fill
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/stamps/groute
+	$(call TOP_RUN,groute) flow/top/groute.tcl || { rm -f $@; exit 1; }
+
+# Detailed route, on 10 threads
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call TOP_RUN,route) flow/top/route.tcl || { rm -f $@; exit 1; }
+	$(call TOP_RUN,route,,10) flow/top/droute.tcl || { rm -f $@; exit 1; }
 
 # Hand-off files: database, netlist, SPEF, SDC, GDS and picture
 top-final: $(TOP_BUILD)/final.gds

@@ -1,4 +1,4 @@
-# Top routing
+# Top global routing
 
 set script_dir [file dirname [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -102,9 +102,4 @@ filler_placement $fill_cells
 check_placement
 connect_supplies
 
-# Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read_text $reports/route_drc.rpt]]]
-set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
-puts "route: $drc_count DRC violations after detailed route, $antenna_violations antenna violations"
-write_db $build/5_route.odb
+write_db $build/5_1_groute.odb

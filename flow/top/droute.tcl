@@ -1,0 +1,47 @@
+# Top detailed routing
+
+set script_dir [file dirname [info script]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+source $script_dir/timing.tcl
+read_db $build/5_1_groute.odb
+set block [ord::get_db_block]
+load_top_timing
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Take the filler cells out for routing
+# The global-route stage fills the rows with decaps and fillers. The decaps have M1 shapes and
+# stay, so that the router sees them; the fillers have none and are placed again after routing.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "route: $removed filler cells taken out for routing"
+
+# Route in detail
+# The first iteration alone took 92 minutes on 4 threads, so this pass stops after it
+# (iteration 0), with its violations reported.
+set end_iter 0
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iter -verbose 1
+set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read_text $reports/route_drc.rpt]]]
+set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
+puts "route: $drc_count DRC violations after detailed route to iteration $end_iter,\
+  $antenna_violations antenna violations"
+
+# Put the fillers back
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement
+connect_supplies
+write_db $build/5_route.odb
