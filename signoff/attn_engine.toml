@@ -87,6 +87,47 @@ load_ff = 2
 # The chip's bumps form a 40 um checkerboard on M9, VDD where column and row add up even. Each
 # point lies on the M9 strap of its own net under the bump, 1.2 um east (VDD) or west (VSS)
 # of the bump's center.
+# Byte address bits
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, so the two byte-address bits are not decoded"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.core_ack", "u_crossing.request", "u_reset.blocked", "u_reset.core_down"]
+reason = "four-phase handshake levels of the register port and of the reset controller, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_sync.sync_stage1"]
+reason = "core reset pin, synchronized into clk before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_rst_sync.sync_stage1"]
+reason = "register-port reset pin, synchronized into reg_clk before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.reg_in_reset"]
+reason = "register-port reset state, seen by the core only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.access_wdata", "u_crossing.access_write", "u_crossing.access_word"]
+to = ["u_registers.error", "u_registers.hold", "u_registers.scratch", "u_crossing.read_hold"]
+reason = "access fields held from one reg_clk cycle before the request rises until it falls; the core uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.read_hold"]
+to = ["u_crossing.reg_rdata"]
+reason = "read data held in the core until the request falls; reg_rdata takes it only behind the synchronized acknowledge"
+
 [power]
 sources.VDD = [
   ["M9", 16.6, 12.1], ["M9", 96.6, 12.1], ["M9", 176.6, 12.1], ["M9", 256.6, 12.1],

@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplanning; the RTL declares the ports and ties scan_out low"
 
+# Unread test input
+# The port stays, so that the copies' test interface matches the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top's reset controller applies the test-mode reset bypass for all four copies, so no partition logic reads test_mode"
+
 # Partition port budgets
 # Every port is flop to flop with the top: inputs arrive by 40% of the period and
 # outputs must be ready by 40%, which leaves each side of the boundary its wire.

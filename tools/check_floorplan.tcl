@@ -25,13 +25,17 @@ proc overlaps {a b} {
 # Check utilization
 # The specification's 53% counts cells, taps and macros over the core. Placement
 # adds port and repair buffers, so the placed figure may lie up to 3 points above it
-# and 1 point below.
+# and 1 point below. Fillers and decaps (spacer cells) fill the rows after routing and
+# are left out.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -50,15 +50,11 @@ read_corner_libraries $corner
 read_verilog $part_netlist
 read_verilog $top_netlist
 link_design attn_engine
-set copies [lsort [lmap cell [get_cells u_part*] {get_name $cell}]]
+# The top's clock tree names its balancing buffers after the partition they feed, so the
+# copies are found by their cell.
+set copies [lsort [lmap cell [get_cells -filter "ref_name == attn_part" *] {get_name $cell}]]
 if {$copies ne {u_part0 u_part1 u_part2 u_part3}} {
-  stop "expected u_part0 to u_part3, found '$copies'"
-}
-foreach copy $copies {
-  set reference [get_property [get_cells $copy] ref_name]
-  if {$reference ne "attn_part"} {
-    stop "$copy is $reference, not attn_part"
-  }
+  stop "expected attn_part copies u_part0 to u_part3, found '$copies'"
 }
 puts "flat_timing: linked attn_engine, [llength [get_cells -hierarchical *]] instances"
 
@@ -161,8 +157,8 @@ foreach {check side} {setup max hold min} {
 # Every partition port is registered, so a path between these sets crosses the boundary.
 # Naming the registers by -from and -to keeps the search to their cones, where -through on
 # two thousand hierarchical pins took longer than the whole timing.
-set inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
-set outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+set inputs [get_pins -of_objects [get_cells $copies] -filter "direction == input && name != clk"]
+set outputs [get_pins -of_objects [get_cells $copies] -filter "direction == output"]
 set crossings [list \
   into [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $inputs -endpoints_only -only_cells] \
   out [get_fanin -to $outputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
