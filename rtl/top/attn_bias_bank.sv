@@ -231,6 +231,23 @@ module attn_bias_bank #(
   end
 
   // Check that a bias word reaches the partition port flop 4 cycles after its address register, within the bound of 6
-  assert property (@(posedge clk) disable iff (reset) pb_valid == $past(bias_ce && !bias_we, 3));
+  // The check starts after the core reset has been held for four cycles, which clears the
+  // pipeline. After power-up the reset controller holds unknown state for a few cycles and can
+  // pulse the reset briefly before it asserts it, and such a pulse clears only part of the pipeline.
+  // synthesis translate_off
+  logic [1:0] reset_length = 2'd0;
+  logic       reset_applied = 1'b0;
+  always @(posedge clk) begin
+    if (!reset) begin
+      reset_length <= 2'd0;
+    end else if (reset_length != 2'd3) begin
+      reset_length <= reset_length + 2'd1;
+    end else begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_applied) pb_valid == $past(bias_ce && !bias_we, 3));
+  // synthesis translate_on
 
 endmodule
