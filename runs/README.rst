@@ -31,6 +31,9 @@ groute 2           attn_part    global route      -131.9    n/a       -104.9    
 cts 1              attn_engine  clock tree        -9.5      n/a       -5.7       n/a         not run  n/a         top-route.rst
 route 1            attn_engine  global route      n/a       n/a       n/a        overflow    not run  n/a         top-route.rst
 route 2            attn_engine  global route      +0.4      n/a       -83.1      0           not run  n/a         top-route.rst
+droute 2           attn_part    detailed route    -100.2    -2,703.8  -67.8      0           41,135   17,292      signoff-1.rst
+groute 3           attn_engine  global route      -140.2    -660.8    -132.1     0           not run  n/a         signoff-1.rst
+droute 1           attn_engine  detailed route    -175.5    -780.0    -135.4     0           25,155   139,203     signoff-1.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -40,4 +43,13 @@ stage reports (cells, taps and macros). Groute 1 and 2 give their figures before
 repair where the stage did not finish its repair (groute 2, stopped), and after
 it otherwise. Droute 1 gives the violations after the router's first pass; it was
 killed in its second. The top's cts 1 and route runs used partition views
-without clock insertion delay.
+without clock insertion delay. Droute 2 of the partition and droute 1 of the top
+stopped after the router's first iteration; their timing is from the extracted
+database (the partition's sign-off run gives the same setup and hold at SS and FF),
+their DRC count is the router's, and their area is the design area without fill.
+The top's area for droute 1 counts its own cells, the four partitions and the
+macros.
+
+``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
+of the last recorded run of each level, which the ``record`` check compares
+against in later runs (``signoff-1.rst``).

@@ -1,0 +1,42 @@
+name,figure,value
+attn_engine,bench_drain_wait_cycles,173
+attn_engine,bench_power_from_ns,34833.8
+attn_engine,bench_power_to_ns,66991.5
+attn_engine,bench_stall_cycles,14968
+attn_engine,bench_tile_cycles,32768
+attn_engine,bench_turn_column_row_cycles,2432
+attn_engine,bench_turn_cycles,2386
+attn_engine,bench_turn_row_column_cycles,2478
+attn_engine,cell_area_um2,8023.78
+attn_engine,core_area_um2,185471
+attn_engine,die_area_um2,189316
+attn_engine,excepted_endpoints,1928
+attn_engine,exceptions,11
+attn_engine,hold_slack_ns,-0.135366
+attn_engine,max_delays_ns,10.98
+attn_engine,period_ns,0.98
+attn_engine,power_mw,36.5846
+attn_engine,setup_slack_ns,-0.175539
+attn_engine,synth_cells,43429
+attn_engine,timed_endpoints,45794
+attn_engine,wire_length_um,684652
+attn_part,bench_drain_wait_cycles,173
+attn_part,bench_power_from_ns,34833.8
+attn_part,bench_power_to_ns,66991.5
+attn_part,bench_stall_cycles,14968
+attn_part,bench_tile_cycles,32768
+attn_part,bench_turn_column_row_cycles,2432
+attn_part,bench_turn_cycles,2386
+attn_part,bench_turn_row_column_cycles,2478
+attn_part,cell_area_um2,11569.2
+attn_part,core_area_um2,30793.9
+attn_part,die_area_um2,31620.2
+attn_part,excepted_endpoints,0
+attn_part,exceptions,2
+attn_part,hold_slack_ns,-0.067837
+attn_part,period_ns,0.98
+attn_part,power_mw,56.2746
+attn_part,setup_slack_ns,-0.100154
+attn_part,synth_cells,83674
+attn_part,timed_endpoints,40676
+attn_part,wire_length_um,825801

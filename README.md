@@ -12,62 +12,71 @@ base revision, and 1.06 GHz is to be reached by timing ECO on the routed base da
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`,
 `design_review.rst`).
 
-<img src="runs/attn_engine-placed.png" width="480" alt="attn_engine after global placement">
+<img src="runs/attn_engine-routed.png" width="480" alt="attn_engine after detailed routing">
 
-*The top level after global placement: the strip with the pair-bias bank and the two buffers along
-the north edge, the four partitions in a row below it.*
+*The routed top level: the strip with the pair-bias bank and the two buffers along the north
+edge, the four partitions in a row below it (supply grid not drawn).*
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `03e8ce8`: the RTL of both levels and
-the bench have not changed since, and later work goes into the flow. Both levels are synthesized
-at full size and placed, and both have clock trees. The partition is routed globally without
-overflow, but its first detailed route left 41,147 violations after a 71-minute first pass and was
-killed by the out-of-memory handler in its second, so neither level has a routed database, GDS or
-a whole `signoff run` yet (`runs/part-route.rst`). The top, on views of the globally routed
-partition, routes globally without overflow, and its first detailed-route pass left 25,160
-violations after 92 minutes (`runs/top-route.rst`). Partition figures come from the flow run recorded in
-`runs/part-route.rst` (RTL of `d8ff5be`, flow of `3f2519e`). Bench, coverage and mutant figures
-come from `signoff run --only design,bench,coverage,mutants` on the top at `03e8ce8`.
+The design is not signed off. Both levels have a routed database, GDS and a whole `signoff run`,
+and both runs fail (`runs/signoff-1.rst`). Detailed routing stops after the router's first
+iteration, so both layouts still carry the router's violations, which sign-off's routing, DRC and
+LVS checks report. The figures below come from flow commit `4d9cd08` (RTL of `03e8ce8`) and the
+sign-off runs `signoff run signoff/attn_part.toml --record` and `signoff run
+signoff/attn_engine.toml --record` on its databases, recorded in `runs/signoff.csv`.
+
+The RTL is frozen at commit `8cecb6a`. The only change since `03e8ce8` is a simulation-only guard
+on the bench assertion in the bias bank; both levels' synthesized netlists are unchanged by it.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` |
-| Core clock 0.980 ns, slow corner, 5% OCV, partition | WNS -27.2 ps, TNS -230.2 ps at global route (clock tree built) | runs/part-route.rst |
-| Hold, fast corner, partition | -71.7 ps at global route | runs/part-route.rst |
-| Core clock 0.980 ns, top | +0.4 ps at global route after repair, with views of an untimed partition | runs/top-route.rst |
-| Partition utilization 53% | 53.20% placed | `make part-check` |
-| Outline 1.6:1, long side north | 550.368 x 343.980 um (1.600) | `make top-floorplan`, `tools/check_top.tcl` |
-| Channels between partitions at most 12 um | 10.152 um | `tools/check_top.tcl` |
-| SLVT at most 32% of cells | partition 22.6% placed, top 22.1% placed | `make part-check`, `tools/check_top.tcl` |
-| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 83,678, top 43,429 synthesized | `make part-synth`, `make top-synth` |
-| Bench passes on RTL (6 runs) | 6 of 6 pass (10 of 10 items) | `make bench` |
+| Core clock 0.980 ns, setup at SS with 5% OCV, partition | WNS -100.2 ps, 129 of 20,202 endpoints | partition sign-off |
+| Hold at SS and FF, partition | -53.6 ps at SS, -67.8 ps at FF (58 endpoints) | partition sign-off |
+| Core clock 0.980 ns, setup, top | WNS -175.5 ps, 16 endpoints | top sign-off |
+| Hold, top | -135.4 ps at FF, 2,554 endpoints | top sign-off |
+| Flat timing across the hierarchy (both netlists, every SPEF) | func: setup -390.0 ps slow, hold -193.4 ps fast; shift: hold -92.0 ps fast | `make flat-timing` |
+| Static IR drop within 3% per rail (2% at the top, 1% in the partition) | top VDD 2.395%, VSS 3.229%; partition 0.260% | sign-off `ir` |
+| Partition utilization 53% | 53.20% placed, 56.15% routed (repair and hold buffers; at most 56%) | `make check-part` |
+| Outline 1.6:1, long side north | 550.368 x 343.980 um (1.600) | `make check-top` |
+| Channels between partitions at most 12 um | 10.152 um | `make check-top` |
+| SLVT at most 32% of cells | partition 21.2% routed, top 22.1% placed | `make check-part`, `make check-top` |
+| Planned size: partition 52,000 cells (x1.5), top 30,000 (x1.5) | partition 77,130 and top passes, buffers and ties aside | sign-off `size` |
+| DRC and LVS clean | partition 10 of 13 DRC rules and 1,749 shorts; top in `runs/signoff-1.rst` | sign-off `drc`, `lvs` |
+| Bench passes on RTL and netlists | RTL 10 of 10; netlists 12 of 12 at each level (the partition after the assertion fix, `--only gatesim`) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 99.18% and 98.57%, partition 99.44% and 99.53% | `make bench` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; the same two survivors | `signoff run --only mutants` at `03e8ce8` |
-| Scan chains of at most about 2,000 flops | partition 5 of 1,956; top 6 of 1,686 or 1,687 and one reg_clk chain of 96 | `make part-check`, `make scan-shift` on placed netlists |
-| Scan shift through every chain | passes on the placed netlists of both levels | `make scan-shift` |
-| No control output unknown after reset (four-state) | passes on the RTL and on the synthesized top with the placed partition | `make fourstate` |
-| Detailed routing, DRC, LVS, IR drop, power, flat timing | not reached: the partition's detailed route did not finish | runs/part-route.rst |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20; the same two survivors | sign-off `mutants` |
+| Scan shift through every chain | passes on the routed netlists of both levels | `make scan-shift` |
+| No control output unknown after reset (four-state) | passes on the RTL and on the routed netlists | `make fourstate` |
 
 ## What is open
 
-- The partition synthesizes to 83,678 cells against the planned 26,000 and the specification's
-  52,000 (1.5 times allowed). The four state records, the value accumulator and the drain
-  dominate. `signoff/pending` lists it.
-- The partition's detailed route does not converge in the time of a flow run: 41,147 violations
-  after the first pass (71 minutes, 30 GB on 8 threads), and the second pass was killed for memory
-  at 34 GB while the top's flow ran beside it. Until it routes, neither level has GDS, extracted
-  timing, IR drop, DRC, LVS or a whole sign-off run, and the flat timing, clock and scan checks
-  have run only on placed databases.
-- In the partition, the flops behind one clock gate of a state slot are spread over up to 80 um,
-  and the tree gives each gate leaf nets of that size. With global-route parasitics their clock
-  slew reached 357 ps and scan steps into them failed hold by up to 91.7 ps, which hold repair
-  cannot mend. Smaller register clusters did not help (hold -104.9 ps); keeping each gate's flops
-  together is the next step.
-- The top's tree spreads its registers' clock arrivals over 187 ps, which costs about one hold
-  buffer for each scan step. Its hold repair at global route did not finish and is left to the
-  clock tree and the routed database.
-- Both levels miss 0.943 ns (ECO revision) at placement; figures are in the run records.
+Every open item that a check reports is listed in `signoff/pending` with its figure. The main ones:
+
+- Detailed routing. The router's first iteration leaves 41,135 violations in the partition and
+  25,155 in the top; a second iteration of the partition's earlier route ran as slowly as the
+  first. The partition's violations crowd the upper half of the logic column, between the upper
+  banks and the north pins, where cell density is no higher than elsewhere but the wiring is
+  densest. Lowering that wire demand by the floorplan is the next step.
+- Partition clock. The flops behind one clock gate of a state slot are spread over up to 80 um,
+  so their leaf nets reach 398 ps of clock slew (at most 60 ps) and the scan steps into them miss
+  hold. Keeping each gate's flops together is the next step.
+- Top clock. The top's tree was balanced against a partition insertion of 416 ps at the slow
+  corner, taken from the globally routed partition. The routed partition gives 453.6 ps slow and
+  334.2 ps fast, so the partitions now clock 9 to 85 ps after the top's registers at the slow
+  corner and 35 to 138 ps after them at the fast one. With the scan steps between the result
+  FIFOs and the router, this gives the top's hold misses and its port-register skew.
+- The top was placed with the partition LEF of the globally routed partition. The routed
+  partition's LEF differs on the threshold-implant obstructions, which the `macros` check reports.
+- The `rtl` check cannot match 17 registers of the top's line scoreboard and sequencer with the
+  RTL. step_sel is the same bit as step_slot[0] in the RTL, and synthesis keeps one of them. Both
+  gate-level simulations pass.
+- Setup misses at both levels come from the final extraction (the partition was at -27.2 ps at
+  global route). No timing repair runs on the routed databases yet.
+- The top's IR drop is 2.395% on VDD and 3.229% on VSS against its 2% share, worst at the query and
+  gate buffers.
+- Both levels miss 0.943 ns (ECO revision).
 - Two mutants survive the bench. An inverted gate-ready value in the result stage
   (`attn_result_stage.sv:164`) only delays an output beat by a cycle under backpressure, which the
   specification leaves free; a bounded check of the result stage showed that delay. A stuck
@@ -84,8 +93,6 @@ come from `signoff run --only design,bench,coverage,mutants` on the top at `03e8
 - The die outline for the locked limits is 550.368 x 343.980 um (189,315.6 um2), from the top
   floorplan at 53% partition utilization and 1.6:1.
 
-Every open item that a check reports is listed in `signoff/pending` with its figure.
-
 ## Using the repository
 
 Tools that the project needs, as installed on the build machine: `signoff` (the sign-off
@@ -99,7 +106,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
 | `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
-| `make top-place`, `top-cts`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, routing, GDS |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
