@@ -67,8 +67,10 @@ Every open item that a check reports is listed in `signoff/pending` with its fig
   334.2 ps fast, so the partitions now clock 9 to 85 ps after the top's registers at the slow
   corner and 35 to 138 ps after them at the fast one. With the scan steps between the result
   FIFOs and the router, this gives the top's hold misses and its port-register skew.
-- The top was placed with the partition LEF of the globally routed partition. The routed
-  partition's LEF differs on the threshold-implant obstructions, which the `macros` check reports.
+- The top was placed, given its tree and routed with views of the globally routed partition. The
+  routed partition's LEF differs on the threshold-implant obstructions, which the `macros` check
+  reports. The stages follow their inputs' content, so a clean `make signoff` rebuilds the top
+  from placement on the routed partition's views.
 - The `rtl` check cannot match 17 registers of the top's line scoreboard and sequencer with the
   RTL. step_sel is the same bit as step_slot[0] in the RTL, and synthesis keeps one of them. Both
   gate-level simulations pass.
@@ -101,7 +103,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (39 minutes from a clean checkout on 15 cores at `a55fda0`, beside other runs): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command (37 minutes from a clean checkout on 15 cores at `d76567e`, beside other runs): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
@@ -109,7 +111,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` (written from the databases of `runs/signoff-1.rst`) |
 | `make checks`, `make scan-shift`, `make fourstate` | the project's own checks: floorplans, clock trees, flat timing, scan shift, four-state reset |
 
 Build results go to `build/`, which is not committed.
