@@ -6,7 +6,7 @@ SIM_THREADS ?= 3
 PART_NETLIST ?= build/part/final.v
 TOP_NETLIST ?= build/top/final.v
 
-.PHONY: scan-shift scan-shift-part scan-shift-top fourstate fourstate-rtl fourstate-netlist
+.PHONY: scan-shift scan-shift-part scan-shift-top fourstate fourstate-rtl fourstate-netlist formal
 
 # Scan shift through every chain
 # The top's run also shifts the partition's chains through its four copies. The two runs go one
@@ -31,3 +31,9 @@ fourstate-rtl:
 
 fourstate-netlist: fourstate-rtl
 	$(PYTHON) tools/fourstate.py --netlist $(TOP_NETLIST) --part $(PART_NETLIST) --out $(SIM_BUILD)/fourstate-netlist
+
+# Proofs that the bank write queue never holds more than two words in the engine
+# The sequencer's read pattern and the load router's word pattern are proved on their own, and
+# the queue bound is proved under both.
+formal:
+	tools/formal/run.sh $(SIM_BUILD)/formal

@@ -97,9 +97,16 @@ sign-off run of its level. The main ones:
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
   (`attn_part_reset.sv`) only acts with test_mode high, which no functional test drives. The
-  partition's draw, changed by the new files, leaves four survivors that need better tests: a
-  bit of the drain's head-slot select (`attn_drain.sv:70`), the softmax weight-buffer select
-  (`attn_softmax.sv:191`) and two in the bank write queue's count (`attn_kv_banks.sv:83`, `:84`).
+  partition's draw leaves four survivors that no test at the engine's ports can catch. The
+  drain's head-slot select (`attn_drain.sv:70`) flips the sign bit of a select index, which
+  Verilator cuts to 12 bits, so the mutant simulates exactly like the RTL (four-state simulation
+  reads X). The softmax weight-buffer select (`attn_softmax.sv:191`) lets odd-slot queries also
+  write buffer 0's key-3 weight, which under the top's fixed schedule lands 9 cycles after the
+  even query has read it. The two in the bank write queue's count (`attn_kv_banks.sv:83`, `:84`)
+  need more than two queued words, and `make formal` proves that the engine never queues more
+  (the sequencer's read pattern and the load router's word pattern are proved on their own, and
+  the bound under both). The last three are faults at the partition's own ports that only a
+  partition-level bench with schedules the top never issues would catch, and there is none yet.
 - Verilator 5.046 misplaces data in the negative-offset indexed part-select that Yosys writes for
   an assignment to a part-select with a signal index. The RTL writes such assignments through
   constant indices, so the RTL as Yosys reads it simulates like the RTL.
@@ -120,7 +127,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
+| `make part-cts`, `part-groute`, `part-route`, `part-repair`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, repair on the routed database, extraction with netlist, SPEF and SDC, GDS |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
@@ -128,6 +135,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make part-eco`, `make top-eco`, `make signoff-eco` | one timing ECO round of each level at 0.943 ns from the signed-off base database, and the revision's sign-off runs |
 | `make eco-count-selftest` | shows the ECO change count fail on a database with 6% of its cells changed |
 | `make checks`, `make scan-shift`, `make fourstate` | the project's own checks: floorplans, clock trees, flat timing, scan shift, four-state reset |
+| `make formal` | SymbiYosys proofs that the bank write queue never holds more than two words in the engine |
 
 Build results go to `build/`, which is not committed.
 
