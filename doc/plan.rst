@@ -785,9 +785,19 @@ sizing, and adds buffers only where those are not enough. Hold is repaired last,
 with 6 ps of margin in the partition and 5 ps in the top. Only added and resized
 cells are legalized, because every other cell is locked during detailed placement.
 The decaps within 3 um of those cells are removed first to make room, and they are
-not placed again. The wires of the nets whose pins changed or moved are routed
-again, and the stage fails on any routing violation that is left. SLVT is barred in
-a round that starts within 5 points of the 32% limit, and the stage fails above it.
+not placed again. The wires of the nets whose pins changed or moved are removed,
+and those nets are routed again in a session of their own
+(``flow/eco_route.sh``) that holds every other net as special wiring with the
+same shapes, so that the router cannot move them, in up to three passes. Their
+new wiring is then put on the edited database (``flow/common/def_wires.py``), and
+the stage fails on any routing or antenna violation that is left. SLVT is barred in a round that
+starts within 5 points of the 32% limit, and the stage fails above it.
+
+The base partition is to be repaired the same way on its routed database
+(``make part-repair``), at 0.980 ns and with OpenROAD's own extraction, which gave
+the same setup slack as sign-off's on the routed partition. The stage routes, but
+its last session, which fills the rows, does not finish yet, so it is not in the
+chain to the final stage.
 
 ``tools/eco_count.tcl`` counts the instances that were added, removed, resized,
 swapped to another threshold or moved, against the base database and over all

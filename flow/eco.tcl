@@ -56,6 +56,141 @@ proc eco_remove_fillers {block} {
   puts "eco: $removed fillers taken out"
 }
 
+# Put a routed net's wiring on the edited database
+# The steps come from flow/common/def_wires.py encode, as the DEF reader would give them to
+# the wire encoder. A name that DEF escapes with a backslash before a slash is held without it.
+proc encode_net {name rule steps} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\/ /} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: routed net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set ndr NULL
+  if {$rule ne "-"} {
+    set ndr [$block findNonDefaultRule $rule]
+    if {$ndr eq "NULL"} {
+      error "eco: rule $rule of net $name is not in the database"
+    }
+  }
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach step $steps {
+    switch -- [lindex $step 0] {
+      P {
+        lassign $step kind layer_name taper
+        set layer [$tech findLayer $layer_name]
+        set layer_rule NULL
+        if {$ndr ne "NULL" && !$taper} {
+          set layer_rule [$ndr getLayerRule $layer]
+        }
+        if {$layer_rule ne "NULL"} {
+          $encoder newPath $layer ROUTED $layer_rule
+        } else {
+          $encoder newPath $layer ROUTED
+        }
+      }
+      X {
+        $encoder addPoint [lindex $step 1] [lindex $step 2]
+      }
+      E {
+        $encoder addPoint [lindex $step 1] [lindex $step 2] [lindex $step 3]
+      }
+      V {
+        set via [$tech findVia [lindex $step 1]]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia [lindex $step 1]]
+          if {$via eq "NULL"} {
+            error "eco: via [lindex $step 1] of net $name is not in the database"
+          }
+          $encoder addVia $via
+        }
+      }
+      R {
+        $encoder addRect {*}[lrange $step 1 4]
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+  incr ::encoded_nets
+}
+
+# Put the routed wiring on the edited database and fill its rows again
+proc eco_apply_wires {wires} {
+  set ::encoded_nets 0
+  source $wires
+  puts "eco: wiring of $::encoded_nets routed nets put on the database"
+  eco_fill_gaps [ord::get_db_block]
+  check_placement
+  global_connect
+}
+
+# Fill every gap in the rows with fillers
+# filler_placement ran for over 15 minutes on the edited partition database without placing a
+# cell, so the gaps are filled here. A filler takes the threshold of the cell on its left, or
+# on its right at the start of a row, so that no implant changes inside a gap.
+proc eco_fill_gaps {block} {
+  set db [ord::get_db]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
+  }
+  set row_y0 [tcl::mathfunc::min {*}[dict keys $rows]]
+  set row_height [expr {[lindex [dict get $rows $row_y0] 3] - $row_y0}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt
+    if {![info exists vt]} {
+      set vt R
+    }
+    set first [expr {$row_y0 + (([$box yMin] - $row_y0) / $row_height) * $row_height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend spans $y [list [$box xMin] [$box xMax] $vt]
+    }
+    unset vt
+  }
+  set created 0
+  foreach y [dict keys $rows] {
+    lassign [dict get $rows $y] row_x0 row_x1 orient
+    set cursor $row_x0
+    set left_vt ""
+    set row_spans [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
+    lappend row_spans [list $row_x1 $row_x1 ""]
+    foreach span $row_spans {
+      lassign $span x0 x1 vt
+      set fill_vt [expr {$left_vt ne "" ? $left_vt : ($vt ne "" ? $vt : "R")}]
+      while {$cursor < $x0} {
+        set master [$db findMaster FILLER_ASAP7_75t_$fill_vt]
+        if {$cursor + [$master getWidth] > $x0} {
+          set master [$db findMaster FILLERxp5_ASAP7_75t_$fill_vt]
+        }
+        set filler [odb::dbInst_create $block $master ECO_FILLER_$created]
+        $filler setOrient $orient
+        $filler setLocation $cursor $y
+        $filler setPlacementStatus PLACED
+        incr cursor [$master getWidth]
+        incr created
+      }
+      set cursor [expr {max($cursor, $x1)}]
+      if {$vt ne ""} {
+        set left_vt $vt
+      }
+    }
+  }
+  puts "eco: $created fillers placed in the row gaps"
+}
+
 # List an instance's signal connections as pin=net
 proc eco_connections {inst} {
   set found {}

@@ -43,6 +43,10 @@ groute 4           attn_engine  global route      -139.1    -700.7    -100.2    
 groute 5           attn_engine  global route      -17.0     -32.0     -184.6     0           not run  n/a         top-closure-1.rst
 groute 6           attn_engine  global route      -77.2     -630.7    -98.6      0           not run  n/a         top-closure-1.rst
 groute 7           attn_engine  global route      -58.2     -447.1    -89.8      0           not run  n/a         top-closure-1.rst
+place 4            attn_engine  placement         +4.0      0         not run    163         not run  138,393     top-closure-2.rst
+cts 2              attn_engine  clock tree        -161.0    -340.9    -6.6       n/a         not run  139,098     top-closure-2.rst
+groute 8           attn_engine  global route      -108.0    -994.6    -66.4      0           not run  139,098     top-closure-2.rst
+repair 1           attn_part    route repair      n/a       n/a       n/a        n/a         0        n/a         part-closure-2.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -56,8 +60,9 @@ without clock insertion delay. Droute 2 of the partition and droute 1 of the top
 stopped after the router's first iteration; their timing is from the extracted
 database (the partition's sign-off run gives the same setup and hold at SS and FF),
 their DRC count is the router's, and their area is the design area without fill.
-The top's area for droute 1 counts its own cells, the four partitions and the
-macros.
+Repair 1 routed its changed nets to 0 violations, but its last session did not
+finish, so it has no timing of its own. The top's area for droute 1, and from place 4 on, counts its own cells, the four
+partitions and the macros, as the stage reports it.
 
 Place 6 to droute 3 of the partition are the run of ``part-closure-1.rst``:
 the area from cts 3 on is the design area that the tree stage reports, and

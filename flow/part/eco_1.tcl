@@ -1,15 +1,74 @@
 # Partition timing ECO, round 1
+#
+# Two sessions of one stage (ECO_PHASE):
+#   edit    reads the start database at the revision clock with sign-off's parasitics,
+#           repairs, legalizes the changed cells only, removes the wires of their nets and
+#           writes the patched DEF. flow/eco_route.sh then routes those nets alone, with
+#           the other nets held as special wiring, and splices them into the patched DEF.
+#   finish  puts the routed nets' wiring on the edited database, fills the rows, and writes
+#           the database, netlist, SPEF and reports.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/../eco.tcl
 set build_dir $::env(ECO_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
-
-# Load the start database at the revision clock
 if {![info exists ::env(CORE_PERIOD)]} {
   error "eco: CORE_PERIOD is not set"
 }
+
+if {$::env(ECO_PHASE) eq "finish"} {
+  read_db $build_dir/eco_patched.odb
+  eco_apply_wires $build_dir/eco_wires.tcl
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set block [ord::get_db_block]
+  check_supply
+
+  # Hold SLVT to its limit
+  lassign [eco_slvt_share $block] slvt cells
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "eco: %d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells $share]
+  if {$share > 32.0} {
+    error "eco: SLVT share over 32%"
+  }
+
+  # Write the database, DEF and netlist
+  # Extraction drops the router's patches, so they are written first.
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
+
+  # Extract the routed wires
+  # The platform ships one rule set, so both corners read the same parasitics.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+
+  # Report timing at the revision clock
+  eco_report_slack "eco final" $corners
+  foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
+      > $report_dir/eco_paths_${corner}.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
+      > $report_dir/eco_hold_${corner}.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+  report_design_area
+
+  # Write the functional constraints
+  set ::env(SIGNOFF_MODE) func
+  read_constraints $sdc_file
+  write_sdc -no_timestamp $build_dir/final.sdc
+  exit
+}
+
+# Load the start database at the revision clock
 set start_db $::env(ECO_START)
 read_db $start_db
 source $platform_dir/setRC.tcl
@@ -21,15 +80,14 @@ set block [ord::get_db_block]
 puts "eco: $start_db at a core period of $::env(CORE_PERIOD) ps"
 
 # Read sign-off's parasitics
+# The estimate from placement comes first, so that the nets that the round creates or
+# changes are estimated; every routed net then takes sign-off's extracted parasitics.
+estimate_parasitics -placement
 eco_read_parasitics $start_db $::env(ECO_PARASITICS) $corners
 eco_report_slack "eco start" $corners
 
 # Keep unbuildable cells out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
-
-# Route signals on M2 to M6 and the clock on M4 to M6
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
 
 # Bar SLVT when the round could cross the limit
 # A round changes at most 5% of the cells, so with that much headroom below 32% every
@@ -41,10 +99,9 @@ if {$slvt + 0.05 * $cells > 0.32 * $cells} {
   puts "eco: SLVT barred in this round"
 }
 
-# Record the cells and start the incremental route
+# Record the cells
 eco_remove_fillers $block
 set record [eco_record $block]
-global_route -start_incremental
 
 # Repair slew and capacitance
 repair_design
@@ -68,68 +125,8 @@ check_placement -verbose
 set changes [eco_changes $block $record]
 eco_report_changes "eco placed" $changes
 
-# Reroute the changed nets
+# Remove the wires of the changed nets and write the patched DEF
 eco_destroy_wires $block $record $changes
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-set violations [eco_detailed_route $block $report_dir/eco_route_drc.rpt]
-if {$violations > 0} {
-  write_db $build_dir/eco_route_violations.odb
-  error "eco: $violations routing violations left, see eco_route_drc.rpt"
-}
-set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.rpt]
-if {$antenna_violations > 0} {
-  error "eco: $antenna_violations antenna violations after routing"
-}
-
-# Put the fillers back
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
 global_connect
-check_supply
-
-# Hold SLVT to its limit
-lassign [eco_slvt_share $block] slvt cells
-set share [expr {100.0 * $slvt / $cells}]
-puts [format "eco: %d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells $share]
-if {$share > 32.0} {
-  error "eco: SLVT share over 32%"
-}
-
-# Write the database, DEF and netlist
-# Extraction drops the router's patches, so they are written first.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
-
-# Extract the routed wires
-# The platform ships one rule set, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
-
-# Report timing at the revision clock
-eco_report_slack "eco final" $corners
-foreach corner $corners {
-  report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
-    > $report_dir/eco_paths_${corner}.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
-    > $report_dir/eco_hold_${corner}.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
-report_design_area
-
-# Write the functional constraints
-set ::env(SIGNOFF_MODE) func
-read_constraints $sdc_file
-write_sdc -no_timestamp $build_dir/final.sdc
+write_db $build_dir/eco_patched.odb
+write_def $build_dir/eco_patched.def

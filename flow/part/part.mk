@@ -7,7 +7,7 @@ PART_ORFS_RESULTS = $(PART_BUILD)/results/asap7/attn_part/base
 PART_ORFS_REPORTS = $(PART_BUILD)/reports/asap7/attn_part/base
 PART_OPENROAD = PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-final \
+.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-repair part-final \
   part-gds part-check part-ci part-force
 
 part-synth: $(PART_BUILD)/synth.v
@@ -18,6 +18,7 @@ part-place: $(PART_BUILD)/placed.odb
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
+part-repair: $(PART_BUILD)/repaired.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
 
@@ -62,6 +63,10 @@ $(PART_BUILD)/stamps/groute: $(PART_BUILD)/cts.odb flow/part/session.tcl flow/pa
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/groute.odb flow/part/session.tcl flow/part/droute.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
+$(PART_BUILD)/stamps/repair: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl \
+    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(PART_SDC) part-force
+	$(part_stamp)
+
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/final.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
@@ -100,6 +105,16 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 10,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
+
+# Repair on the routed database (not yet in the chain to part-final)
+# The edit session repairs and writes the patched DEF. flow/eco_route.sh routes only the nets
+# that lost their wires, with every other net held as special wiring, in two passes on 10
+# threads. The finish session puts their wiring on the edited database and fills the rows.
+$(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
+	rm -f $@ $(PART_BUILD)/repair_*.def $(PART_BUILD)/repair_*.tcl $(PART_BUILD)/repair_*.txt
+	$(call part_timed,REPAIR_PHASE=edit $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_edit.log flow/part/repair.tcl,repair_edit)
+	$(call part_timed,flow/eco_route.sh $(PART_BUILD)/repair_patched.def $(PART_BUILD)/repair_spliced.def $(PART_BUILD)/repair 10 $(PART_LEF_FILES),repair_route)
+	$(call part_timed,REPAIR_PHASE=finish $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_finish.log flow/part/repair.tcl,repair_finish)
 
 # Extract, report and write the netlist, SPEF, SDC and DEF
 $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef &: $(PART_BUILD)/stamps/final

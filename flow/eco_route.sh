@@ -1,0 +1,53 @@
+#!/bin/bash
+# Route the nets of a patched DEF in passes
+# usage: eco_route.sh PATCHED_DEF OUT_DEF WORK_PREFIX THREADS LEF...
+#
+# The first pass holds every routed net and stops after the guide-tile iterations, because
+# the stubborn-tile iterations took the partition's session past 44 GB. Each later pass also
+# releases the nets that the violations left by the earlier passes name or touch. The last of
+# three passes must end without violations.
+set -euo pipefail
+
+patched=$1
+out=$2
+work=$3
+threads=$4
+shift 4
+lefs="$*"
+script_dir=$(dirname "$0")
+tech_lef=$1
+
+route_pass() {
+  local pass=$1 def_in=$2 reports=$3
+  shift 3
+  echo "eco route pass $pass: from $def_in"
+  if [ -z "$reports" ]; then
+    python3 "$script_dir/common/def_wires.py" hold "$def_in" "$tech_lef" "${work}_hold$pass.tcl"
+  else
+    python3 "$script_dir/common/def_wires.py" hold "$def_in" "$tech_lef" "${work}_hold$pass.tcl" \
+      "$reports" 0
+  fi
+  env "$@" ECO_LEFS="$lefs" ECO_DEF_IN="$def_in" ECO_HOLD="${work}_hold$pass.tcl" \
+    ECO_DEF_OUT="${work}_routed$pass.def" ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 \
+    /usr/bin/time -f "eco route pass $pass: %e s, %M kB" \
+    openroad -no_init -no_splash -exit -threads "$threads" -log "${work}_route$pass.log" \
+    "$script_dir/eco_route.tcl"
+  python3 "$script_dir/common/def_wires.py" splice "$def_in" "${work}_routed$pass.def" \
+    "${work}_routed${pass}_nets.txt" "${work}_spliced$pass.def"
+}
+
+route_pass 1 "$patched" "" ECO_END_ITER=5 ECO_ALLOW_VIOLATIONS=1
+last=1
+for pass in 2 3; do
+  grep -q "violation type" "${work}_routed${last}_drc.rpt" || break
+  if [ "$pass" = 3 ]; then
+    route_pass 3 "${work}_spliced2.def" "${work}_routed1_drc.rpt,${work}_routed2_drc.rpt" ECO_END_ITER=20
+  else
+    route_pass 2 "${work}_spliced1.def" "${work}_routed1_drc.rpt" ECO_END_ITER=20 ECO_ALLOW_VIOLATIONS=1
+  fi
+  last=$pass
+done
+cp "${work}_spliced$last.def" "$out"
+lists=$(seq -f "${work}_routed%g_nets.txt" 1 "$last" | paste -sd,)
+python3 "$script_dir/common/def_wires.py" encode "$out" "$lists" "${work}_wires.tcl"
+echo "eco route: $out and ${work}_wires.tcl written after $last passes"

@@ -26,8 +26,11 @@ was placed, given its tree and routed again (`runs/part-closure-1.rst`, flow com
 detailed routing now ends with no violation, and `signoff run signoff/attn_part.toml --record`
 on that database ended in SIGNOFF FAIL with routing, DRC, LVS and IR drop passing. Only setup
 (-34.6 ps), hold (-4.5 ps), one clock pin and 190 slew pins remain open there. The top's RTL
-changed and its clock was rebuilt, and the top was taken to global route on views of the
-globally routed partition only (`runs/top-closure-1.rst`).
+changed and its clock was rebuilt (`runs/top-closure-1.rst`), and the top was then placed and
+routed globally on views of the routed partition (`runs/top-closure-2.rst`, setup -108.0 ps and
+hold -66.4 ps at global route). A repair stage on the routed partition that routes only the
+changed nets is written and routes them to 0 violations, but its last session does not finish
+yet (`runs/part-closure-2.rst`), so it is not in the chain to the final stage.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
@@ -82,22 +85,36 @@ sign-off run of its level. The main ones:
   after the tree stage. The top's flops are clocked at 929 ps (slow), 14 delay buffers after
   the port, and with 5% OCV on every path that parts at the clock port, hold repair inserted
   5,630 buffers.
-  The top has not been placed on the routed partition's views.
+  On the routed partition's views, the trunk reaches the partitions after 559 ps at the slow
+  corner (13 buffers, from the west-edge port to the row's centre and back), and the top's own
+  tree starts at the port behind 11 delay buffers. Paths between the top and a partition share
+  only the port, and after global route setup misses by 108.0 ps and hold by 66.4 ps
+  (`runs/top-closure-2.rst`).
 - The `rtl` check's 17 unmatched registers: the redundant registers were removed from the RTL
   at `2b16922`; the check has not run on a layout of that RTL.
+- The repair stage on the routed partition (`make part-repair`). It repairs setup to +8.5 ps
+  and hold to +8.0 ps by its own estimate and routes the 3,363 changed nets in three passes to
+  0 violations, with every other net held as special wiring. Filling the rows afterwards does
+  not finish (`filler_placement` ran over 15 minutes without placing a cell), and a database read
+  back from DEF loses STA's name lookups. The ECO round uses the same routing and finish.
 - Setup repair on the routed databases. The extraction gives 2 to 27% more capacitance per
   um than the estimate's layer values (`flow/common/fit_layer_rc.py` on the routed partition),
   and the flow does not use the fitted values yet.
 - The top's IR drop on VSS (3.229% against 2.5%, from signoff-1).
 - The ECO revision. A partition trial repaired 0.943 ns to +5.0 ps setup with 573 changed cells,
   but its detailed routing revisited the whole partition and left 14,426 violations after its
-  first iteration, so it was stopped (`runs/eco.rst`). The round must route only the changed
-  nets. No base database is signed off yet.
+  first iteration, so it was stopped (`runs/eco.rst`). The round now routes only the changed
+  nets, like the repair stage, and shares its unfinished last session. No base database is
+  signed off yet.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
   (`attn_part_reset.sv`) only acts with test_mode high, which no functional test drives. The
-  partition's draw leaves four survivors that no test at the engine's ports can catch. The
+  control draw also leaves the output gate's product_valid stuck at 1 (`attn_output_gate.sv:88`).
+  It changes only slice 0 of the result assembly in idle cycles, which reaches `res_data` only
+  with scan_en or test_mode high. A SymbiYosys check of the result stage with scan_en low and a
+  reset of at least 16 cycles, and an argument by hand for the ports, show no functional change;
+  that check is not in the repository, and the mutant stays listed. The partition's draw leaves four survivors that no test at the engine's ports can catch. The
   drain's head-slot select (`attn_drain.sv:70`) flips the sign bit of a select index, which
   Verilator cuts to 12 bits, so the mutant simulates exactly like the RTL (four-state simulation
   reads X). The softmax weight-buffer select (`attn_softmax.sv:191`) lets odd-slot queries also
@@ -127,7 +144,8 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make part-cts`, `part-groute`, `part-route`, `part-repair`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, repair on the routed database, extraction with netlist, SPEF and SDC, GDS |
+| `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
+| `make part-repair` | repair on the routed partition that routes only the changed nets (not yet in the chain to `part-final`; its last session does not finish yet) |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
