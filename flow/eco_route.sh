@@ -1,11 +1,13 @@
 #!/bin/bash
 # Route the nets of a patched DEF in passes
-# usage: eco_route.sh PATCHED_DEF OUT_DEF WORK_PREFIX THREADS LEF...
+# usage: [ECO_FIRST_PASS=N] eco_route.sh PATCHED_DEF OUT_DEF WORK_PREFIX THREADS LEF...
 #
 # The first pass holds every routed net and stops after the guide-tile iterations, because
 # the stubborn-tile iterations took the partition's session past 44 GB. Each later pass also
-# releases the nets that the violations left by the earlier passes name or touch. The last of
-# three passes must end without violations.
+# releases the nets that the violations left by the earlier passes name or touch; a violation
+# can name a held net that only a later pass sees, so there are up to four passes, and the
+# fourth also releases the neighbours within 1 um of the third pass's violations. The last
+# pass must end without violations.
 set -euo pipefail
 
 patched=$1
@@ -36,15 +38,29 @@ route_pass() {
     "${work}_routed${pass}_nets.txt" "${work}_spliced$pass.def"
 }
 
-route_pass 1 "$patched" "" ECO_END_ITER=5 ECO_ALLOW_VIOLATIONS=1
+# ECO_FIRST_PASS=N resumes at pass N from the files that the earlier passes left
+first=${ECO_FIRST_PASS:-1}
+if [ "$first" = 1 ]; then
+  route_pass 1 "$patched" "" ECO_END_ITER=5 ECO_ALLOW_VIOLATIONS=1
+fi
 last=1
-for pass in 2 3; do
+reports="${work}_routed1_drc.rpt"
+for pass in 2 3 4; do
   grep -q "violation type" "${work}_routed${last}_drc.rpt" || break
-  if [ "$pass" = 3 ]; then
-    route_pass 3 "${work}_spliced2.def" "${work}_routed1_drc.rpt,${work}_routed2_drc.rpt" ECO_END_ITER=20
-  else
-    route_pass 2 "${work}_spliced1.def" "${work}_routed1_drc.rpt" ECO_END_ITER=20 ECO_ALLOW_VIOLATIONS=1
+  if [ "$pass" -lt "$first" ]; then
+    reports="$reports,${work}_routed${pass}_drc.rpt"
+    last=$pass
+    continue
   fi
+  if [ "$pass" = 4 ]; then
+    # The last pass also releases every net within 1 um of a violation that the third pass
+    # left, and it must end without violations. With 1 um around the violations of every
+    # pass it released 3,911 nets, more than the first pass routed.
+    route_pass 4 "${work}_spliced$last.def" "$reports,${work}_routed${last}_drc.rpt@1" ECO_END_ITER=20
+  else
+    route_pass "$pass" "${work}_spliced$last.def" "$reports" ECO_END_ITER=20 ECO_ALLOW_VIOLATIONS=1
+  fi
+  reports="$reports,${work}_routed${pass}_drc.rpt"
   last=$pass
 done
 cp "${work}_spliced$last.def" "$out"

@@ -323,12 +323,16 @@ def hold(def_path, lef_path, out_path, release_path=None, margin_um='0'):
     grid = None
     release_names = set()
     if release_path:
+        # Each report may name its own margin as PATH@MICRONS; the others take margin_um
         boxes = []
-        for path in release_path.split(','):
+        for entry in release_path.split(','):
+            path, _, own_margin = entry.partition('@')
+            margin = round(float(own_margin or margin_um) * dbu)
             found_boxes, found_names = read_boxes(path, dbu)
-            boxes.extend(found_boxes)
+            boxes.extend((x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+                         for x0, y0, x1, y1 in found_boxes)
             release_names |= found_names
-        grid = BoxGrid(boxes, round(float(margin_um) * dbu), 5 * dbu)
+        grid = BoxGrid(boxes, 0, 5 * dbu)
     start, end = sections(lines, 'NETS')
     held = released = 0
     with open(out_path, 'w') as out:

@@ -109,7 +109,7 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 # Repair on the routed database
 # The edit session repairs, writes the patched DEF and fills the rows. flow/eco_route.sh
 # routes only the nets that lost their wires, with every other net held as special wiring,
-# in up to three passes on 10 threads. The finish session puts their wiring on the edited
+# in up to four passes on 10 threads. The finish session puts their wiring on the edited
 # database.
 $(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
 	rm -f $@ $(PART_BUILD)/repair_*.def $(PART_BUILD)/repair_*.tcl $(PART_BUILD)/repair_*.txt
