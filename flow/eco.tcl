@@ -43,6 +43,94 @@ proc eco_report_slack {stage corners} {
   }
 }
 
+# Split the loads of each net whose timed slew fails into groups, each behind a buffer
+# The resizer buffers a net by its own estimate of the wire. On the routed partition the
+# scan enable of the state slots' clock-gate clones ran from one BUFx16f to 72 pins over a
+# 44 by 48 um window on M2 and M3: 162 ps of wire delay and 491 ps of slew at SS against
+# 320, while the estimate saw no miss, so repair_design left 134 such pins (part-closure-4).
+# Here every load of such a net goes into a group of at most max_loads pins within
+# max_span_um (half perimeter), by halving the longer side at the median, and each group
+# gets a buffer at its centre, named by prefix and a count. Clock nets are left to the tree.
+# Returns the buffers added.
+proc eco_split_slow_nets {block report_path master_name max_loads max_span_um prefix} {
+  report_check_types -max_slew -violators > $report_path
+  set stream [open $report_path]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pins [get_pins -quiet [lindex $line 0]]
+    if {[llength $pins] != 1} {
+      error "eco: slew report names [lindex $line 0], which is no single pin"
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$iterm isInputSignal]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set span [expr {round($max_span_um * $dbu)}]
+  set added {}
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set pending [list $loads]
+    set groups {}
+    while {[llength $pending]} {
+      set group [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $group] <= 1 || ([llength $group] <= $max_loads && $width + $height <= $span)} {
+        lappend groups $group
+        continue
+      }
+      set index [expr {$width >= $height ? 1 : 2}]
+      set sorted [lsort -integer -index $index $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set count 0
+    foreach group $groups {
+      set buffer_name ${prefix}_[llength $added]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set out [odb::dbNet_create $block $buffer_name]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer_name
+      incr count
+    }
+    puts "eco: [llength $loads] loads of $name split behind $count buffers"
+  }
+  puts "eco: [dict size $nets] nets over the slew limit split, [llength $added] buffers added"
+  return $added
+}
+
 # Take the fillers out
 # Decaps stay for now, because the wires were routed around their M1 shapes.
 proc eco_remove_fillers {block} {

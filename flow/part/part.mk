@@ -18,7 +18,7 @@ part-place: $(PART_BUILD)/placed.odb
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
-part-repair: $(PART_BUILD)/repaired.odb
+part-repair: $(PART_BUILD)/repaired2.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
 
@@ -67,7 +67,11 @@ $(PART_BUILD)/stamps/repair: $(PART_BUILD)/routed.odb flow/part/session.tcl flow
     flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(PART_SDC) part-force
 	$(part_stamp)
 
-$(PART_BUILD)/stamps/final: $(PART_BUILD)/repaired.odb flow/part/session.tcl flow/part/final.tcl $(PART_SDC) part-force
+$(PART_BUILD)/stamps/repair2: $(PART_BUILD)/repaired.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl \
+    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(PART_SDC) part-force
+	$(part_stamp)
+
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/repaired2.odb flow/part/session.tcl flow/part/final.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
 # Synthesize with ORFS
@@ -106,16 +110,28 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 10,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
 
-# Repair on the routed database
-# The edit session repairs, writes the patched DEF and fills the rows. flow/eco_route.sh
+# Repair on the routed database, twice
+# The extract session writes the input's SPEF. The edit session repairs, writes the patched
+# DEF and fills the rows. flow/eco_route.sh
 # routes only the nets that lost their wires, with every other net held as special wiring,
 # in up to four passes on 10 threads. The finish session puts their wiring on the edited
-# database.
+# database. The second repair starts from the first one's result, with its nets extracted:
+# the first one times the nets that it changes from placement, and the leaf nets that lost a
+# bank's clock pin keep their old extraction, so it left -4.5 ps of setup at SS and -7.4 ps
+# of hold at FF into bank 3 (part-closure-4).
+define part_repair
+	rm -f $(PART_BUILD)/$(3) $(PART_BUILD)/$(1)_*.def $(PART_BUILD)/$(1)_*.tcl $(PART_BUILD)/$(1)_*.txt
+	$(call part_timed,REPAIR_PHASE=extract REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_extract.log flow/part/repair.tcl,$(1)_extract)
+	$(call part_timed,REPAIR_PHASE=edit REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_edit.log flow/part/repair.tcl,$(1)_edit)
+	$(call part_timed,flow/eco_route.sh $(PART_BUILD)/$(1)_patched.def $(PART_BUILD)/$(1)_spliced.def $(PART_BUILD)/$(1) 10 $(PART_LEF_FILES),$(1)_route)
+	$(call part_timed,REPAIR_PHASE=finish REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_finish.log flow/part/repair.tcl,$(1)_finish)
+endef
+
 $(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
-	rm -f $@ $(PART_BUILD)/repair_*.def $(PART_BUILD)/repair_*.tcl $(PART_BUILD)/repair_*.txt
-	$(call part_timed,REPAIR_PHASE=edit $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_edit.log flow/part/repair.tcl,repair_edit)
-	$(call part_timed,flow/eco_route.sh $(PART_BUILD)/repair_patched.def $(PART_BUILD)/repair_spliced.def $(PART_BUILD)/repair 10 $(PART_LEF_FILES),repair_route)
-	$(call part_timed,REPAIR_PHASE=finish $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_finish.log flow/part/repair.tcl,repair_finish)
+	$(call part_repair,repair,routed.odb,repaired.odb)
+
+$(PART_BUILD)/repaired2.odb: $(PART_BUILD)/stamps/repair2
+	$(call part_repair,repair2,repaired.odb,repaired2.odb)
 
 # Extract, report and write the netlist, SPEF, SDC and DEF
 $(PART_BUILD)/final.odb $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef &: $(PART_BUILD)/stamps/final

@@ -1,28 +1,42 @@
 # Partition repair on the routed database
 #
-# Two sessions of one stage (REPAIR_PHASE):
-#   edit    reads the routed database and its own extraction, buffers the banks' clock
+# Three sessions of one stage (REPAIR_PHASE):
+#   extract extracts the input database's wires into a SPEF and saves nothing. Extraction
+#           puts each net's wire in a new order, and the patched database then carried a
+#           3 nm M2 stub that the GDS lost (sign-off lvs, gds/wires, part-closure-4).
+#   edit    reads the input database and that extraction, buffers the banks' clock
 #           pins, repairs slew, capacitance, setup and hold, legalizes the changed cells
 #           only, removes the wires of every net whose pins changed, and writes the patched
 #           DEF. flow/eco_route.sh then routes those nets alone and splices them into
 #           the patched DEF.
-#   finish  puts the routed nets' wiring on the edited database and writes repaired.odb.
+#   finish  puts the routed nets' wiring on the edited database and writes the output.
+#
+# The stage runs twice (part.mk): from routed.odb to repaired.odb, and again from repaired.odb
+# to repaired2.odb, so that the second run sees every net of the first one extracted.
+# REPAIR_IN and REPAIR_OUT name the databases and REPAIR_WORK the prefix of the work files.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/../eco.tcl
 set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+set work $::env(REPAIR_WORK)
 
 if {$::env(REPAIR_PHASE) eq "finish"} {
-  read_db $build_dir/repair_patched.odb
-  eco_apply_wires $build_dir/repair_wires.tcl
+  read_db $build_dir/${work}_patched.odb
+  eco_apply_wires $build_dir/${work}_wires.tcl
   check_supply
-  write_db $build_dir/repaired.odb
+  write_db $build_dir/$::env(REPAIR_OUT)
   exit
 }
 
-read_db $build_dir/routed.odb
+read_db $build_dir/$::env(REPAIR_IN)
+if {$::env(REPAIR_PHASE) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/${work}_start.spef
+  exit
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -36,12 +50,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # are estimated; every routed net then takes its extracted parasitics. OpenROAD's extraction
 # gave the same setup slack as sign-off's on this partition (-34.6 ps at SS, part-closure-1).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/repair_start.spef
-read_spef $build_dir/repair_start.spef
+read_spef $build_dir/${work}_start.spef
 eco_report_slack "repair start" $corners
-report_check_types -max_slew -max_capacitance -violators > $report_dir/repair_start_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${work}_start_electrical.rpt
 
 # Record the cells
 eco_remove_fillers $block
@@ -54,7 +65,7 @@ set record [eco_record $block]
 # (sign-off of part-closure-1). Each bank gets a sibling of its leaf's buffer, of the same
 # cell and fed from the same net, at the bank's pin, so that the bank keeps about the leaf's
 # arrival and the leaf loses the pin. A buffer behind the leaf instead put the banks 20 ps
-# later and left 750 hold misses into them at FF.
+# later and left 750 hold misses into them at FF. A bank that has its buffer keeps it.
 set bank_index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -62,6 +73,10 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm clk]
   set leaf [$clock_pin getNet]
+  if {[string match bank_clknet_* [$leaf getName]]} {
+    incr bank_index
+    continue
+  }
   set driver NULL
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -88,10 +103,17 @@ foreach inst [$block getInsts] {
 }
 global_connect
 estimate_parasitics -placement
-read_spef $build_dir/repair_start.spef
+read_spef $build_dir/${work}_start.spef
 eco_report_slack "repair banks buffered" $corners
 
 # Repair slew and capacitance
+# Nets whose extracted slew fails are split by their loads' places first, since the resizer
+# judges them by its estimate; repair_design then repairs what is left.
+eco_split_slow_nets $block $report_dir/${work}_split_slew.rpt BUFx4f_ASAP7_75t_R 12 30 ${work}_split
+global_connect
+estimate_parasitics -placement
+read_spef $build_dir/${work}_start.spef
+eco_report_slack "repair nets split" $corners
 repair_design
 
 # Repair setup, then hold, in rounds against the extraction
@@ -111,14 +133,14 @@ for {set round 1} {$round <= 4} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   repair_timing -hold -hold_margin $hold_margin
-  read_spef $build_dir/repair_start.spef
+  read_spef $build_dir/${work}_start.spef
   eco_report_slack "repair round $round" $corners
   if {[sta::worst_slack -max] >= $setup_margin / 2 && [sta::worst_slack -min] >= $hold_margin / 2} {
     break
   }
 }
 eco_report_slack "repair repaired" $corners
-report_check_types -max_slew -max_capacitance -violators > $report_dir/repair_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${work}_electrical.rpt
 
 # Legalize the new and resized cells only, and remove the wires of their nets
 eco_legalize $block [eco_changes $block $record]
@@ -127,11 +149,11 @@ set changes [eco_changes $block $record]
 eco_report_changes "repair placed" $changes
 eco_destroy_wires $block $record $changes
 global_connect
-write_def $build_dir/repair_patched.def
+write_def $build_dir/${work}_patched.def
 
 # Fill the rows here, in the session that took the fillers out
 # The DEF for routing is written first and holds no fillers, which have no shapes.
 eco_fill_gaps $block
 check_placement -verbose
 global_connect
-write_db $build_dir/repair_patched.odb
+write_db $build_dir/${work}_patched.odb
