@@ -255,34 +255,7 @@ estimate_parasitics -placement
 # The partitions get their branch from the tap once the top's tree stands. The top's own tree
 # is then delayed at its root by a chain of buffers until the mean arrival at its flops
 # matches the latest partition's pin arrival plus insertion delay, and each earlier partition
-# gets buffers in front of its pin until it matches too.
-proc clock_arrival_at {pin_name {corner slow}} {
-  set pin [sta::get_port_pin_error pin [get_pins $pin_name]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times clk $corner]]
-}
-
-# Offset of a partition's flops from the top's, the mean of the slow and fast corners
-# The partition's tree and the top's delay cells scale differently between corners, so a
-# balance at the slow corner alone left the partitions up to 138 ps late at the fast one.
-# Balancing the mean splits that difference between the corners.
-proc partition_offset {name} {
-  set offset 0.0
-  foreach corner {slow fast} {
-    set offset [expr {$offset + [clock_arrival_at $name/clk $corner] + [top_view_insertion $corner] \
-      - [mean_clock_arrival clk $corner]}]
-  }
-  return [expr {$offset / 2.0}]
-}
-
-proc latest_offset {partitions} {
-  set late -1e9
-  foreach inst $partitions {
-    set late [expr {max($late, [partition_offset [$inst getName]])}]
-  }
-  return $late
-}
-
+# gets buffers in front of its pin until it matches too. The offsets come from timing.tcl.
 proc retime_clock {} {
   read_sdc $::env(TOP_SDC)
   estimate_parasitics -placement

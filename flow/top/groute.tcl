@@ -59,22 +59,150 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 puts [format "route: after global route, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
-# Hold is repaired at the clock tree and on the routed database only. Repaired here, each of
-# about 3,600 hold buffers rerouted its nets incrementally, and the step had not ended after
-# 37 minutes.
+
+# Balance the partitions against the top's tree on the global route's wires
+# The tree stage balances them on the placement estimate. From that estimate to the global
+# route the top's tree grew 132 to 172 ps and the partitions' pins 58 to 125 ps, so the
+# partitions' flops came up to 100 ps ahead of the top's, and hold failed by 73.1 ps at FF on
+# the paths from the partitions into the result FIFOs (top-closure-3). Buffers go in front of
+# each early partition's pin, or at the root of the top's tree if a partition is late, a
+# round at a time with the nets rerouted incrementally, until every offset is within 10 ps.
+# A buffer moves an offset by 15 to 20 ps, and with 5 ps allowed the rounds went on adding
+# on both sides.
+# They are made in the database beside the driver of the net they split, and legalized with
+# the repairs below: insert_buffer with a location crashes in this session (SIGFPE in
+# dpl::Opendp::pointOffMacro), since the detailed placer has not run in it.
+
+# Put a buffer ahead of the given loads of a net, beside the net's driver
+proc clock_delay_buffer {name net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set location {0 0}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+    }
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+proc balance_partitions_routed {} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "attn_part"} {
+      lappend partitions $inst
+    }
+  }
+  # partition_offset reads arrivals, which are there only once the timing is updated
+  sta::worst_slack -max
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set plan {}
+    set late [latest_offset $partitions]
+    if {$late > 10.0} {
+      lappend plan top [expr {max(1, int($late / 20.0))}]
+    }
+    foreach inst $partitions {
+      set offset [expr {[partition_offset [$inst getName]] - max($late, 0.0)}]
+      if {$offset < -10.0} {
+        lappend plan [$inst getName] [expr {max(1, int(-$offset / 20.0))}]
+      }
+    }
+    if {![llength $plan]} {
+      break
+    }
+    global_route -start_incremental
+    foreach {name count} $plan {
+      for {set index 0} {$index < $count} {incr index} {
+        if {$name eq "top"} {
+          set net [[[$block findInst top_clock_root] findITerm Y] getNet]
+          set loads {}
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          clock_delay_buffer clock_delay_routed_${round}_$index $net $loads
+        } else {
+          set pin [[$block findInst $name] findITerm clk]
+          clock_delay_buffer ${name}_clock_delay_routed_${round}_$index [$pin getNet] [list $pin]
+        }
+        incr added
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    # The clock network is found again only when the constraints are read, and the arrivals
+    # that partition_offset reads are there only once the timing is updated. The estimate from
+    # placement comes first, because the global route's alone leaves the new nets marked
+    # invalid, and repair_design then stops (EST-0104).
+    read_sdc $::env(TOP_SDC)
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    sta::worst_slack -max
+    puts "route: balance round $round, buffers $plan"
+  }
+  foreach inst $partitions {
+    set name [$inst getName]
+    puts [format "route: %s offset %.1f ps from the top's flops after %d buffers" $name \
+      [partition_offset $name] $added]
+  }
+}
+balance_partitions_routed
+puts [format "route: after balance, setup wns %.1f ps (slow), hold wns %.1f ps (fast), %d hold\
+  endpoints failing at fast" [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
+  [sta::endpoint_violation_count min]]
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Legalize the repairs and reroute the nets they touched
-global_route -start_incremental
-detailed_placement -max_displacement {100 100}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/route_congestion_repair.rpt
-set overflow [route_overflow $reports/route_congestion_repair.rpt]
-puts "route: overflow after repair $overflow"
-if {$overflow > 0} {
-  write_db $build/5_1_groute_overflow.odb
-  error "route: the repairs left an overflow of $overflow, see route_congestion_repair.rpt"
+# Repair hold on the global route's wires
+# With the partitions balanced, 1,805 endpoints still missed hold at FF by up to 59.4 ps, scan
+# steps between the top's own leaves, whose arrivals spread further on the global route than
+# on the tree stage's estimate (top-closure-4). Repaired with the global route as the resizer's
+# source, each of about 3,600 hold buffers rerouted its nets incrementally and the step had
+# not ended after 37 minutes. So the unchanged nets keep the global route's parasitics, read
+# back from a SPEF, the nets that the repair changes are estimated from placement, and the
+# changed nets are rerouted once, with the legalized cells, at the end.
+# The estimate writes one SPEF a corner, named with the corner. One round left -17.9 ps at FF
+# (3,238 buffers), the new nets being longer once routed than their estimate, so a second
+# round repairs what the rerouted wires show.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing -spef_file $build/5_1_groute_hold.spef
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_1_groute_hold_$corner.spef
+  }
+  puts [format "route: before hold repair %d, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $round \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+  # Legalize the repairs and reroute the nets they touched
+  detailed_placement -max_displacement {100 100}
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/route_congestion_repair.rpt
+  set overflow [route_overflow $reports/route_congestion_repair.rpt]
+  puts "route: overflow after hold repair $round $overflow"
+  if {$overflow > 0} {
+    write_db $build/5_1_groute_overflow.odb
+    error "route: the repairs left an overflow of $overflow, see route_congestion_repair.rpt"
+  }
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack -min -scene fast] >= 0 && [sta::worst_slack -min -scene slow] >= 0} {
+    break
+  }
 }
 check_placement -verbose
 connect_supplies

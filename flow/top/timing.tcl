@@ -66,6 +66,34 @@ proc top_view_insertion {corner} {
   return [expr {($rise + $fall) / 2.0}]
 }
 
+# Clock arrival at a pin in ps, at one corner
+proc clock_arrival_at {pin_name {corner slow}} {
+  set pin [sta::get_port_pin_error pin [get_pins $pin_name]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Offset of a partition's flops from the top's, the mean of the slow and fast corners
+# The partition's tree and the top's delay cells scale differently between corners, so a
+# balance at the slow corner alone left the partitions up to 138 ps late at the fast one.
+# Balancing the mean splits that difference between the corners.
+proc partition_offset {name} {
+  set offset 0.0
+  foreach corner {slow fast} {
+    set offset [expr {$offset + [clock_arrival_at $name/clk $corner] + [top_view_insertion $corner] \
+      - [mean_clock_arrival clk $corner]}]
+  }
+  return [expr {$offset / 2.0}]
+}
+
+proc latest_offset {partitions} {
+  set late -1e9
+  foreach inst $partitions {
+    set late [expr {max($late, [partition_offset [$inst getName]])}]
+  }
+  return $late
+}
+
 # Report setup at 980 and 943 ps and hold at both corners, with path reports
 proc report_top_timing {stage} {
   set reports $::env(TOP_BUILD)/reports
