@@ -50,6 +50,9 @@ repair 1           attn_part    route repair      n/a       n/a       n/a       
 cts 3              attn_engine  clock tree        -170.8    -413.9    -2.9       n/a         not run  139,218     top-closure-3.rst
 groute 9           attn_engine  global route      -100.8    -323.4    -73.1      0           not run  n/a         top-closure-3.rst
 repair 2           attn_part    route repair      -28.5     -103.3    -6.8       n/a         0        n/a         part-closure-3.rst
+repair 3           attn_part    route repair      -4.5      -11.5     -4.1       n/a         failed   n/a         part-closure-4.rst
+groute 10          attn_engine  global route      -7.7      -21.5     -17.9      0           not run  n/a         top-closure-4.rst
+groute 11          attn_engine  global route      -67.8     -283.5    -14.5      0           not run  n/a         top-closure-4.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -74,6 +77,12 @@ router went on. The top's place 3 and groute 4 to 7 ran on views of the
 globally routed partition (``top-closure-1.rst``); their hold is the worse of
 the two corners, and their overflow at placement is the count of overflowing
 edges of a ten-round estimate.
+
+Repair 3 gives the partition's sign-off figures on the first repaired database of
+``part-closure-4.rst``; its DRC column is sign-off's (routing, DRC and LVS failed on
+the lost router patches). Groute 10 is the trial from the tree of ``top-closure-3.rst``,
+groute 11 the flow's own run on a new placement with views of the first repaired
+partition; both give hold at FF.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares

@@ -42,18 +42,23 @@ proc route_overflow {path} {
   return $total
 }
 
+# Stop the stage on any overflow in a congestion report, with the database and the report kept
+proc stop_on_overflow {path step} {
+  set overflow [route_overflow $path]
+  puts "route: overflow after $step $overflow"
+  if {$overflow > 0} {
+    write_db $::env(TOP_BUILD)/5_1_groute_overflow.odb
+    error "route: $step left an overflow of $overflow, see [file tail $path]"
+  }
+}
+
 # Route globally
 # Detailed routing starts only from a global route without overflow, so any overflow left
 # after rip-up and reroute stops the stage here, with the database and the report kept.
 file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/route_congestion.rpt
-set overflow [route_overflow $reports/route_congestion.rpt]
-puts "route: global route overflow $overflow"
-if {$overflow > 0} {
-  write_db $build/5_1_groute_overflow.odb
-  error "route: global route left an overflow of $overflow, see route_congestion.rpt"
-}
+stop_on_overflow $reports/route_congestion.rpt "global route"
 
 # Repair on the global route's wires
 estimate_parasitics -global_routing
@@ -192,12 +197,7 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement -max_displacement {100 100}
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/route_congestion_repair.rpt
-  set overflow [route_overflow $reports/route_congestion_repair.rpt]
-  puts "route: overflow after hold repair $round $overflow"
-  if {$overflow > 0} {
-    write_db $build/5_1_groute_overflow.odb
-    error "route: the repairs left an overflow of $overflow, see route_congestion_repair.rpt"
-  }
+  stop_on_overflow $reports/route_congestion_repair.rpt "hold repair $round"
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   if {[sta::worst_slack -min -scene fast] >= 0 && [sta::worst_slack -min -scene slow] >= 0} {

@@ -20,23 +20,20 @@ edge, the four partitions in a row below it (supply grid not drawn).*
 ## Status
 
 The design is not signed off. The last whole sign-off runs of both levels (`runs/signoff-1.rst`,
-flow commit `4d9cd08`, RTL of `03e8ce8`, recorded in `runs/signoff.csv`) ended in SIGNOFF FAIL.
-Since then the partition's floorplan, clock gates and scan order were rebuilt, and the partition
-was placed, given its tree and routed again (`runs/part-closure-1.rst`, flow commit `2833b64`):
-detailed routing now ends with no violation, and `signoff run signoff/attn_part.toml --record`
-on that database ended in SIGNOFF FAIL with routing, DRC, LVS and IR drop passing. Only setup
-(-34.6 ps), hold (-4.5 ps), one clock pin and 190 slew pins remain open there. The top's RTL
-changed and its clock was rebuilt (`runs/top-closure-1.rst`), and the top was then placed and
-routed globally on views of the routed partition (`runs/top-closure-2.rst`, setup -108.0 ps and
-hold -66.4 ps at global route). The repair stage on the routed partition is in the chain to the final stage
-(`runs/part-closure-3.rst`): it legalizes its cells itself and fills the rows in its edit
-session, since `detailed_placement` left the instance table broken and every later row fill
-hung. Its first full run gave setup -28.5 ps and hold -6.8 ps by the final stage's extraction,
-because the resizer timed the nets it touched from placement; the stage now repairs in rounds
-against the extraction (+4.9 ps by its own figures after three rounds), and that run's routing
-was left with one violation in its third pass when this was written. On the top, one clock trunk now feeds both the top's tree
-and the partitions (`runs/top-closure-3.rst`): setup -100.8 ps and hold -73.1 ps at global
-route.
+flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL. Since then the partition was
+placed, given its tree and routed again with no violation (`runs/part-closure-1.rst`), and a
+repair stage on its routed database was put into the chain to the final stage
+(`runs/part-closure-3.rst`). Its first complete run was signed off (`runs/part-closure-4.rst`,
+commit `9a30e9e`, figures in `runs/signoff.csv`): setup -4.5 ps at SS and hold -4.1 ps at FF
+were left, but the stage's own extraction had rewritten every wire and dropped the router's
+patches, so routing, DRC and LVS failed, and 134 scan-enable pins were over the slew limit.
+The stage now extracts in a session of its own, splits nets over the slew limit by their
+loads' places, and runs twice, the second time on the first one's extracted result (commit
+`87e0efe`); that chain was still routing when this was written. On the top, the partitions
+are now balanced against the top's tree on the global route's wires and hold is repaired
+there (`runs/top-closure-4.rst`): on the partition views of the first repaired database,
+`make top-groute` at commit `5922343` gave setup -67.8 ps at SS and hold -14.5 ps at FF at
+global route, with no overflow. The top was not routed in detail again.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
@@ -52,10 +49,10 @@ not scale with the lanes.
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` at `2b16922` |
-| Core clock 0.980 ns, setup at SS with 5% OCV, partition | WNS -34.6 ps, 27 of 21,559 endpoints (part-closure-1) | partition sign-off |
-| Hold at SS and FF, partition | +4.5 ps at SS, -4.5 ps at FF on 18 endpoints (part-closure-1) | partition sign-off |
-| Core clock 0.980 ns, setup, top | WNS -175.5 ps (signoff-1); -58.2 ps at global route (top-closure-1, last trial) | top sign-off; `make top-groute` |
-| Hold, top | -135.4 ps at FF, 2,554 endpoints (signoff-1); -89.8 ps at FF at global route (last trial) | as above |
+| Core clock 0.980 ns, setup at SS with 5% OCV, partition | WNS -4.5 ps, 4 of 21,559 endpoints (part-closure-4, first repaired database) | partition sign-off |
+| Hold at SS and FF, partition | -4.1 ps at FF on 9 endpoints into bank 3 (part-closure-4, first repaired database) | partition sign-off |
+| Core clock 0.980 ns, setup, top | WNS -175.5 ps (signoff-1); -67.8 ps at global route (top-closure-4, `make top-groute` at `5922343`) | top sign-off; `make top-groute` |
+| Hold, top | -135.4 ps at FF, 2,554 endpoints (signoff-1); -14.5 ps at FF at global route (top-closure-4) | as above |
 | Flat timing across the hierarchy (both netlists, every SPEF) | func: setup -390.0 ps slow, hold -193.4 ps fast; shift: hold -92.0 ps fast (signoff-1) | `make flat-timing` |
 | Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.349% (part-closure-1); top VDD 2.395%, VSS 3.229% (signoff-1) | sign-off `ir` |
 | Partition utilization 53% | 54.12% placed with 1,357 clock-gate clones, 59.81% routed (part-closure-1; at most 56%) | `make part-check`, `make check-part` |
@@ -64,7 +61,7 @@ not scale with the lanes.
 | SLVT at most 32% of cells | partition 22.5% placed (part-closure-1), top 20.6% placed (top-closure-1) | `make part-check`, top placement |
 | Size at most 160,000 cells (partition) and 84,000 (top) | partition 77,130 and top passes, buffers and ties aside (signoff-1) | sign-off `size` |
 | Detailed routing without violations | partition: 0 after six iterations, 3.6 h of iterations on 10 threads, peak 35.5 GB (part-closure-1); top: 25,155 after the first iteration (signoff-1) | `make part-route` |
-| DRC and LVS clean | partition passes both (part-closure-1); top fails both (signoff-1) | sign-off `drc`, `lvs` |
+| DRC and LVS clean | partition passed both on its routed database (part-closure-1) and failed both on the first repaired one (part-closure-4); top fails both (signoff-1) | sign-off `drc`, `lvs` |
 | Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20 (`2b16922`), partition 28 of 30 and 18 of 20 (part-closure-1) | sign-off `mutants` |
@@ -96,20 +93,21 @@ sign-off run of its level. The main ones:
   tree starts at the port behind 11 delay buffers. Paths between the top and a partition share
   only the port, and after global route setup misses by 108.0 ps and hold by 66.4 ps
   (`runs/top-closure-2.rst`). The trunk is now shared up to a tap at the row's centre
-  (`runs/top-closure-3.rst`, next item).
+  (`runs/top-closure-3.rst`) and balanced at global route (`runs/top-closure-4.rst`).
 - The `rtl` check's 17 unmatched registers: the redundant registers were removed from the RTL
   at `2b16922`; the check has not run on a layout of that RTL.
-- The repair stage on the routed partition (`make part-repair`, `runs/part-closure-3.rst`).
-  Its first full run ended at setup -28.5 ps and hold -6.8 ps at FF (into bank 3, whose clock
-  net is new and estimated), by the final stage's extraction. The rounds against the extraction
-  reached +4.9 ps in the second run, whose routing held one violation through its third pass,
-  so it has no database and no sign-off.
-  The cause of the broken instance table after `detailed_placement` is not known. The ECO round
-  uses the same rounds, legalizer and routing, and has not run.
-- Top clock balance at global route. The top's tree grows 132 to 172 ps from the tree stage's
-  estimate to global route and the partitions' pins 58 to 125 ps, so the partitions end up to
-  100 ps early and hold misses by 73.1 ps at FF (`runs/top-closure-3.rst`). The balance has to
-  be made on global route's parasitics.
+- The repair stage on the routed partition (`make part-repair`, `runs/part-closure-4.rst`). Its
+  ECO routing holds every unchanged net as special wiring and routes the changed ones in up to
+  four passes. In the second chain the first pass left 83 violations and later passes released
+  nets around them, among them a clock trunk with a non-default rule that then took 25 of the
+  next pass's 36 violations; releasing by box should leave such nets held. Each pass reloads
+  the whole partition (13 to 35 minutes, up to 34.6 GB on 10 threads). The cause of the broken
+  instance table after `detailed_placement` is not known. The ECO round uses the same rounds,
+  legalizer and routing, and has not run.
+- Top clock skew. With the partitions balanced at global route (`runs/top-closure-4.rst`), the
+  top's own tree still spreads: the registers of `u_aln_input` are clocked 100 ps after the
+  clock's mean arrival at FF, which hold buffers hide but the port-register skew limit of 49 ps
+  does not allow, and the worst skew with the partitions' insertion counted is 425.0 ps.
 - Setup repair on the routed databases. The extraction gives 2 to 27% more capacitance per
   um than the estimate's layer values (`flow/common/fit_layer_rc.py` on the routed partition),
   and the flow does not use the fitted values yet.
