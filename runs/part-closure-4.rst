@@ -103,20 +103,27 @@ Pass                                Violations by iteration                     
 2: 269 nets released                4,883, 731, 481, 91, 65, 58, 57, 57, 27 (3 times),          1,551 s    34.6 GB
                                     22 (5 times), 47, 44, 44, 36
 3: 321 nets released                5,719, 953, 634, 149, 74, 73, 73, then 2 from iteration 7   2,331 s    25.9 GB
-4: 402 nets released                6,608, 1,273, 927, 194, 108, 58, 28, 28, 14, ...            running    n/a
+4: 402 nets released                6,608, 1,273, 927, 194, 108, 58, 28, 28, 14 (6 times), 23,  2,906 s    25.8 GB
+                                    18, 16, 16
 ==================================  ==========================================================  =========  =========
 
 Pass 2 is worse than in the first chain, and 25 of its 36 violations are on
 ``clknet_1_0_0_clk``, a clock trunk net with a non-default rule. No violation of
 pass 1 named it; its wire touched one of their boxes, so pass 2 released it and
 rerouted it, with double spacing, through the crowded window it shares with the
-split buffers. Releasing by box should leave nets with a non-default rule held.
+split buffers. The fourth pass ended with 16 violations (9 end-of-line keep-out,
+6 spacing, 1 short), on ``u_drain/net10138``, ``u_slots/net10216``, the clock
+port's net ``clk`` (which has the tree's non-default rule) and the split
+buffer's net ``repair_split_94`` among others, so the stage stopped without a
+database. ``def_wires.py hold`` now releases a net with a non-default rule only
+when a violation names it: on pass 1's report it then releases 265 nets instead
+of 269, and ``clknet_1_0_0_clk`` stays held. That change has not been routed.
 
 What failed or went unchecked
 -----------------------------
 
-The second chain had not finished its routing when this record was written, so
-neither fix has been through sign-off. The first chain's DRC and clocks failures
+The second chain's routing failed in its fourth pass, so neither fix has been
+through sign-off, and ``build/part`` holds no repaired database of this flow. The first chain's DRC and clocks failures
 were not read in detail; they are taken to follow from the lost patches. The
 split buffers' places are only legalized, with no look at pin access beyond the
 router's. Four mutants survive in the partition, as before.

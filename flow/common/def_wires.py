@@ -343,7 +343,13 @@ def hold(def_path, lef_path, out_path, release_path=None, margin_um='0'):
             shapes = decode(text, widths, rules, vias, set(widths))
             if not shapes:
                 continue
-            if name in release_names or (grid and any(grid.touches(*shape_box(shape)) for shape in shapes)):
+            # A net with a non-default rule (the clock tree's upper nets) is released only when
+            # a violation names it: released because its wire touched a violation's box, the
+            # clock trunk clknet_1_0_0_clk was rerouted with double spacing through a crowded
+            # window and took 25 of the next pass's 36 violations (part-closure-4).
+            touched = grid and 'NONDEFAULTRULE' not in text and \
+                any(grid.touches(*shape_box(shape)) for shape in shapes)
+            if name in release_names or touched:
                 out.write('release_net ' + tcl_word(name) + '\n')
                 released += 1
                 continue

@@ -29,7 +29,8 @@ were left, but the stage's own extraction had rewritten every wire and dropped t
 patches, so routing, DRC and LVS failed, and 134 scan-enable pins were over the slew limit.
 The stage now extracts in a session of its own, splits nets over the slew limit by their
 loads' places, and runs twice, the second time on the first one's extracted result (commit
-`87e0efe`); that chain was still routing when this was written. On the top, the partitions
+`87e0efe`); that chain's routing stopped in its fourth pass at 16 violations, so it has no
+database. On the top, the partitions
 are now balanced against the top's tree on the global route's wires and hold is repaired
 there (`runs/top-closure-4.rst`): on the partition views of the first repaired database,
 `make top-groute` at commit `5922343` gave setup -67.8 ps at SS and hold -14.5 ps at FF at
@@ -100,7 +101,8 @@ sign-off run of its level. The main ones:
   ECO routing holds every unchanged net as special wiring and routes the changed ones in up to
   four passes. In the second chain the first pass left 83 violations and later passes released
   nets around them, among them a clock trunk with a non-default rule that then took 25 of the
-  next pass's 36 violations; releasing by box should leave such nets held. Each pass reloads
+  next pass's 36 violations, and the fourth pass ended at 16, so the stage failed. Releasing by
+  box now leaves nets with a non-default rule held; that has not been routed. Each pass reloads
   the whole partition (13 to 35 minutes, up to 34.6 GB on 10 threads). The cause of the broken
   instance table after `detailed_placement` is not known. The ECO round uses the same rounds,
   legalizer and routing, and has not run.
