@@ -23,7 +23,7 @@ The design is not signed off. The last whole sign-off runs of both levels (`runs
 flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL. Since then the partition was
 placed, given its tree and routed again with no violation (`runs/part-closure-1.rst`), and a
 repair stage on its routed database was put into the chain to the final stage
-(`runs/part-closure-3.rst`). Its first complete run was signed off (`runs/part-closure-4.rst`,
+(`runs/part-closure-3.rst`). Its first complete run went through sign-off (`runs/part-closure-4.rst`,
 commit `9a30e9e`, figures in `runs/signoff.csv`): setup -4.5 ps at SS and hold -4.1 ps at FF
 were left, but the stage's own extraction had rewritten every wire and dropped the router's
 patches, so routing, DRC and LVS failed, and 134 scan-enable pins were over the slew limit.
