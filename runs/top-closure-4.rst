@@ -74,9 +74,13 @@ scan steps between the top's own leaves (for example
 ``u_result/u_output_gate/input_outputs[36]`` to the result FIFO's ``SI``),
 whose arrivals spread further on the global route than on the estimate. The
 worst left after the repair is at the input registers of ``u_aln_input``:
-``aln_data[105]`` is timed from the clock's mean register arrival (628.6 ps at
-FF) and its register is clocked at 728.0 ps, 100 ps later, so five hold buffers
-were not enough. The same registers count in the port-register skew.
+``aln_data[105]`` is launched at the reference register's early arrival (628.6
+ps at FF) and its register captures at its late arrival (728.0 ps). A probe of
+the flow's run below (global route again on its database) put the
+``u_aln_input`` registers within 10 ps of the mean arrival (698.8 ps at FF), so
+most of that gap is the 5% OCV acting early on one side and late on the other
+of about 700 ps of clock, plus the branch behind the input's clock gate
+(``u_head_gate``); five hold buffers were not enough.
 
 The stage in the flow
 ---------------------
@@ -110,8 +114,8 @@ What failed or went unchecked
 -----------------------------
 
 The second hold round did not run in the trial, only in the flow. The top
-was not routed in detail, and no sign-off, IR or flat timing ran on it. The
-port-register skew of ``u_aln_input`` (100 ps at FF against the clocks check's
-49 ps) is a tree problem that hold buffers only hide; it is not fixed. The
+was not routed in detail, and no sign-off, IR or flat timing ran on it. The hold
+budget of the input ports is set by OCV on the top's long clock latency (about
+700 ps at FF, 1,077 ps at SS), which only a shorter tree reduces. The
 worst clock skew at global route, 425.0 ps with the partitions' insertion
 counted, is far over the clocks check's limit.

@@ -106,10 +106,12 @@ sign-off run of its level. The main ones:
   the whole partition (13 to 35 minutes, up to 34.6 GB on 10 threads). The cause of the broken
   instance table after `detailed_placement` is not known. The ECO round uses the same rounds,
   legalizer and routing, and has not run.
-- Top clock skew. With the partitions balanced at global route (`runs/top-closure-4.rst`), the
-  top's own tree still spreads: the registers of `u_aln_input` are clocked 100 ps after the
-  clock's mean arrival at FF, which hold buffers hide but the port-register skew limit of 49 ps
-  does not allow, and the worst skew with the partitions' insertion counted is 425.0 ps.
+- Top clock latency. With the partitions balanced at global route (`runs/top-closure-4.rst`),
+  the top's registers are clocked about 700 ps after the port at FF and 1,077 ps at SS. With 5%
+  OCV early on one side and late on the other, an input port's hold check opens by about 90 ps
+  (`aln_data[200]` into `u_aln_input`: -13.2 ps in the stage's report and -8.5 ps in a probe
+  that routed the same database globally again, both after repair), and the worst skew with the
+  partitions' insertion counted is 425.0 ps in the trial. Only a shorter tree reduces that.
 - Setup repair on the routed databases. The extraction gives 2 to 27% more capacitance per
   um than the estimate's layer values (`flow/common/fit_layer_rc.py` on the routed partition),
   and the flow does not use the fitted values yet.
