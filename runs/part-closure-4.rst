@@ -117,7 +117,10 @@ port's net ``clk`` (which has the tree's non-default rule) and the split
 buffer's net ``repair_split_94`` among others, so the stage stopped without a
 database. ``def_wires.py hold`` now releases a net with a non-default rule only
 when a violation names it: on pass 1's report it then releases 265 nets instead
-of 269, and ``clknet_1_0_0_clk`` stays held. That change has not been routed.
+of 269, and ``clknet_1_0_0_clk`` stays held. A third chain with that change
+(commit ``cc8a1ca``) repeated the edit session's figures and pass 1 (83
+violations, 2,248 s, 30.4 GB); its pass 2 released those 265 nets and was
+running when this record was last written.
 
 What failed or went unchecked
 -----------------------------
