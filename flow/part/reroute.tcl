@@ -107,13 +107,17 @@ global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets
 
 # Repair on the estimate
 # The repaired netlist met setup within 7.4 ps on its own extraction. A margin covers the
-# difference between this estimate and the extraction of the new wires. The slew margin
-# covers the 29 pins that sign-off found over the limit after the second repair.
+# difference between this estimate and the extraction of the new wires. The slew margin is
+# 20%: with 10% the rerouted database still had 2 pins over the limit at SS and 12 at FF in
+# sign-off (part-closure-6), on high-fanout nets whose slew the wire sets (39 loads over 60 um
+# behind a BUFx6f, 52 clock-gate SE pins over 40 um behind a BUFx16f). Sign-off read 12% more
+# slew than the swap stage's own extraction on such nets, and a threshold swap of the driver
+# took off 1.7 ps of the 7.5 ps over; only a split of the net mends them.
 estimate_parasitics -global_routing
 puts [format "reroute: before repair, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/reroute_start_electrical.rpt
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 global_route -start_incremental
