@@ -118,11 +118,25 @@ puts [format "reroute: before repair, setup wns %.1f ps, tns %.1f ps, hold wns %
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/reroute_start_electrical.rpt
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/reroute_congestion_repair.rpt
+
+# Repair setup and hold in rounds, each judged on the global route of its own changes
+# One round met setup by 10.4 ps on the estimate, and after its hold buffers, legalization and
+# the incremental global route the stage read -7.0 ps, on a path whose cells are nearly all
+# SLVT, so the swap stage after routing could not mend it (first trial of the 20% slew
+# margin). A round ends when both setup and hold are met on the rerouted nets.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/reroute_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts [format "reroute: repair round %d, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $round \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    break
+  }
+}
 check_placement
 global_connect
 check_supply
