@@ -12,6 +12,16 @@ set block [ord::get_db_block]
 # Load slow and fast timing with the built tree
 load_top_timing
 source $platform/setRC.tcl
+
+# Estimate with extracted capacitance
+# Fitted to the extraction of the top's routed groute 17 (top-closure-7), M4 carries 9% and M6
+# 29% more capacitance per um than the platform's estimate, and every layer less resistance.
+# Routed and extracted, that database had 201 pins over the slew limit at SS, up to 439 ps,
+# where its global route had shown 10. The estimate keeps the larger of each: the fitted
+# capacitance and the platform's resistance.
+foreach {layer resistance capacitance} {M4 2.03083E-02 0.2061 M6 1.18619E-02 0.2268} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Route signals on M2 to M7 and the clock on M4 to M7
@@ -174,8 +184,13 @@ puts [format "route: after balance, setup wns %.1f ps (slow), hold wns %.1f ps (
   endpoints failing at fast" [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] \
   [sta::endpoint_violation_count min]]
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Slew and capacitance keep margins, setup a margin of 10 ps
+# Extracted, groute 17 read -29.4 ps of setup where its global route read -6.7 ps. The
+# margins go on this first repair, ahead of the hold rounds: on the last electrical round
+# below, a slew margin of 15% put buffers on hold-critical nets after hold was repaired
+# (groute 15, -66.1 ps of hold at FF).
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Repair hold on the global route's wires
 # With the partitions balanced, 1,805 endpoints still missed hold at FF by up to 59.4 ps, scan
