@@ -47,6 +47,14 @@ foreach inst [$block getInsts] {
 }
 write_db $build/3_1_place_gp.odb
 
+# Clone clock gates over spread flops
+# The flops behind one gate follow their data: the router's word registers of port 3 spread
+# over 115 um behind one gate, whose leaf buffer then drove 8 of them along a row with 120 ps
+# of clock slew at TT (limit 60 ps; top-closure-7). As in the partition, each clone serves at
+# most 16 flops within 20 um of half perimeter.
+source $script_dir/../common/clock_gates.tcl
+clone_clock_gates ICG* 20 16
+
 # Stitch the chains by location
 source $script_dir/scan.tcl
 stitch_scan_chains
