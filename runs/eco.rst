@@ -79,3 +79,34 @@ sizing and buffering, whose routing is still the special-wiring ECO route. The
 session was stopped for memory in round 9, beside the partition's detailed
 route; nothing was written. An earlier try that also swapped clock buffers
 reached -9.5 ps, which the frozen clock tree does not allow.
+
+Swaps, then the resizer, on the swapped partition (trial 3)
+-----------------------------------------------------------
+
+``make part-eco`` in a separate build (``PART_ECO_BUILD``) at flow commit
+``45548e5`` started from the final database of ``part-closure-6.rst`` (the one
+whose sign-off ended in SIGNOFF OPEN on slew alone), with that run's
+parasitics::
+
+   eco start slow: setup wns -22.7 ps, tns -277.8 ps, hold wns 19.6 ps, tns 0.0 ps
+   eco start fast: setup wns 174.4 ps, tns 0.0 ps, hold wns 6.5 ps, tns 0.0 ps
+   eco: 19249 of 93283 cells SLVT (20.6%)
+   eco swap round 1, 261 cells swapped slow: setup wns -7.1 ps, tns -16.0 ps, hold wns 19.6 ps, tns 0.0 ps
+   eco swap round 2, 15 cells swapped slow: setup wns -5.4 ps, tns -12.6 ps, hold wns 19.6 ps, tns 0.0 ps
+
+Swaps alone took 0.943 ns setup from -22.7 to -5.4 ps with 276 cells (0.3% of
+the instances). The round then called ``repair_timing`` for the rest, and the
+session ended with signal 11 in the global router's callback
+(``grt::GlobalRouter::addDirtyNet`` from ``odb::dbITerm::disconnect`` in a pin
+swap). A second try in a scratch copy of the scripts, with ``-skip_pin_swap``,
+``-sequence sizeup`` and the routing layers set, ended the same way from
+``odb::dbInst::swapMaster`` in a resize. On this routed database every move of
+the resizer that edits the netlist goes through the global router's
+incremental callback and ends the session, while the swaps of
+``flow/common/vt_swap.tcl`` (``replace_cell``) do not. Trial 1 ran the resizer
+on the first routed partition without this; which property of the rerouted
+database sets it off was not found.
+
+So a round on the rerouted base can, for now, only swap thresholds; a miss left
+after the swaps stops the stage at the resizer. Nothing was written, and no
+sign-off ran.
