@@ -157,3 +157,69 @@ Estimate                      platform        fitted C        fitted C
 
 Groute 17 was routed and extracted at -29.4 ps of setup (above); groute 18 and
 19 read that gap in the estimate itself.
+
+Enable paths held for hold repair (groute 20)
+---------------------------------------------
+
+The tree stage's and the global route's hold repairs now hold the nets from
+the input ports into clock-gate enables (``hold_gate_inputs`` in
+``flow/top/timing.tcl``: each gate's ``ENA`` cone walked back through
+combinational cells to the ports, 28 nets at the tree stage and 30 at global
+route), so that hold buffers go on the branches to the late registers. Tree
+and global route ran again from groute 19's placement in a separate build::
+
+   cts: 28 nets from input ports to clock-gate enables held for hold repair
+   route: 30 nets from input ports to clock-gate enables held for hold repair
+   groute: worst skew 228.9 ps, partitions' insertion included
+   groute: setup at 980 ps (slow), wns -15.9 ps, tns -20.9 ps
+   groute: setup at 943 ps (slow), wns -49.2 ps, tns -567.6 ps
+   groute: hold at slow, wns 7.5 ps, tns 0.0 ps
+   groute: hold at fast, wns 0.2 ps, tns 0.0 ps
+
+The input gates left the list of misses. The worst path is now ``scan_in[15]``
+into ``u_part3`` (-15.9 ps), about 450 um from the west edge through five SLVT
+buffers with up to 58.6 ps of wire delay a leg, and then a query buffer to
+router path (-4.9 ps); in groute 19 the same scan path was not among the
+misses. The difference between the two runs is the tree stage's hold buffers
+and the global route that followed, so this path's slack moves by about 10 ps
+from run to run.
+
+Threshold swaps after routing
+-----------------------------
+
+A top swap stage (``flow/top/swap.tcl``, ``make top-swap``, between the detailed
+route and the final stage) times the routed top on its own extraction and swaps
+thresholds only, as the partition's stage does. Tried on the routed groute 17
+in a separate build::
+
+   swap start slow: setup wns -29.4 ps, tns -173.1 ps, hold wns 0.2 ps, tns 0.0 ps
+   swap start fast: setup wns 245.5 ps, tns 0.0 ps, hold wns -27.2 ps, tns -671.6 ps
+   swap round 1, 57 cells swapped slow: setup wns 8.1 ps, tns 0.0 ps, hold wns 0.2 ps, tns 0.0 ps
+   swap: 160 cells swapped for hold
+   swap: 0 added, 0 removed, 0 resized, 212 swapped, 0 moved, 0 rewired
+   swap end slow: setup wns 8.1 ps, tns 0.0 ps, hold wns 0.2 ps, tns 0.0 ps
+   swap end fast: setup wns 242.8 ps, tns 0.0 ps, hold wns -27.2 ps, tns -445.0 ps
+   swap: SLVT 10758 of 55469 cells (19.4%)
+
+57 swaps met setup at SS (+8.1 ps); extraction and swaps took 6 minutes. Hold at FF kept its worst path: its two
+hold buffers are RVT already, and the flops are not swapped. So the global
+route's hold margin is now 20 ps instead of 10 ps.
+
+Global route with the 20 ps hold margin (groute 21)
+---------------------------------------------------
+
+Only the global route ran again, from groute 20's tree (12 minutes)::
+
+   groute: setup at 980 ps (slow), wns -15.9 ps, tns -15.9 ps
+   groute: setup at 943 ps (slow), wns -49.2 ps, tns -499.0 ps
+   groute: hold at slow, wns 15.4 ps, tns 0.0 ps
+   groute: hold at fast, wns 8.1 ps, tns 0.0 ps
+   groute: electrical violations in groute_electrical.rpt: 5 lines
+
+Hold at FF rose from +0.2 to +8.1 ps; the repair did not reach its 20 ps margin on
+every path. Setup is unchanged: ``scan_in[15]`` into ``u_part3`` alone misses. Its
+buffers are SLVT already, so the swap stage cannot mend it after routing. The
+port's input delay is taken from the top's mean register arrival (927.1 ps at SS
+here), while the partition's clock pin is reached at 487.8 ps, and the view's
+setup arc already counts the partition's own insertion, so the 450 um from the
+west edge have about 415 ps. These results were copied into ``build/top``.

@@ -341,7 +341,9 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {
 # one buffer for each flop, so the buffer limit is raised from 20% to 40% of the instances. The
 # margin for routed wires is added at global route.
 repair_timing -setup -setup_margin 5 -repair_tns 100
+set held_nets [hold_gate_inputs cts]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+release_nets $held_nets
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 connect_supplies

@@ -6,7 +6,7 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 source $script_dir/timing.tcl
-read_db $build/5_route.odb
+read_db $build/5_2_swapped.odb
 set block [ord::get_db_block]
 
 # Load slow and fast cells, so that physical-only masters can be told apart

@@ -203,6 +203,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # The estimate writes one SPEF a corner, named with the corner. One round left -17.9 ps at FF
 # (3,238 buffers), the new nets being longer once routed than their estimate, so a second
 # round repairs what the rerouted wires show.
+#
+# The nets from input ports into clock-gate enables are held meanwhile (hold_gate_inputs).
+set held_nets [hold_gate_inputs route]
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing -spef_file $build/5_1_groute_hold.spef
   global_route -start_incremental
@@ -212,7 +215,11 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts [format "route: before hold repair %d, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $round \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  # The margin is 20 ps: routed and extracted, groute 17 read -27.2 ps of hold at FF where
+  # its global route read +0.5 ps, on scan steps between leaves that parted by 134 ps once
+  # routed, and threshold swaps after routing cannot slow the worst of them further
+  # (top-closure-7).
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 
   # Legalize the repairs and reroute the nets they touched
   detailed_placement -max_displacement {100 100}
@@ -225,6 +232,8 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+
+release_nets $held_nets
 
 # Repair slew and capacitance on the rerouted wires
 # The hold rounds time their new nets from placement, and after them 80 pins were over the slew

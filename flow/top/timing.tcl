@@ -146,3 +146,96 @@ proc connect_supplies {} {
     error "supplies: $open_pins supply pins are not on VDD or VSS"
   }
 }
+
+# Hold the nets from input ports into clock-gate enables, for a hold repair
+# A valid input feeds its input clock gates and, through them, registers clocked up to 450 ps
+# later. The hold repair buffered the shared input net for the late registers, and the 51 ps
+# it added failed setup into the gates (groute 18: aln_valid into its spare gate, -32.3 ps,
+# top-closure-7). With those nets held, the buffers go on the branches to the late registers.
+# The cone is walked in the database, from each gate's ENA back through combinational cells
+# to the input ports. Returns the held nets, for release_nets.
+
+# Tell whether an input port reaches a net through combinational cells alone
+proc net_from_input_port {net} {
+  global port_reach
+  set id [$net getId]
+  if {[info exists port_reach($id)]} {
+    return $port_reach($id)
+  }
+  set port_reach($id) 0
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    return 0
+  }
+  set reached 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set reached 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$reached || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [net_from_input_port [$input getNet]]} {
+        set reached 1
+        break
+      }
+    }
+  }
+  set port_reach($id) $reached
+  return $reached
+}
+
+# Collect the nets of a gate enable's cone that an input port reaches
+proc gate_cone_nets {net held_var} {
+  upvar $held_var held
+  if {[dict exists $held [$net getId]] || ![net_from_input_port $net]} {
+    return
+  }
+  dict set held [$net getId] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        gate_cone_nets [$input getNet] held
+      }
+    }
+  }
+}
+
+proc hold_gate_inputs {stage} {
+  global port_reach
+  array unset port_reach
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm ENA]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      gate_cone_nets [$enable getNet] held
+    }
+  }
+  foreach {id net} $held {
+    $net setDoNotTouch 1
+  }
+  puts "$stage: [dict size $held] nets from input ports to clock-gate enables held for hold repair"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach {id net} $held {
+    $net setDoNotTouch 0
+  }
+}

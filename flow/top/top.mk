@@ -45,7 +45,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place top-cts top-groute top-route top-final
+.PHONY: top-always top-synth top-views top-floorplan top-pdn top-place top-cts top-groute top-route top-swap top-final
 
 $(TOP_BUILD)/stamps/synth: $(TOP_RTL) $(TOP_CONFIG) flow/top/synth_canonicalize.tcl flow/top/synth_report.tcl \
     top-always
@@ -68,7 +68,10 @@ $(TOP_BUILD)/stamps/groute: $(TOP_BUILD)/4_cts.odb flow/top/groute.tcl flow/top/
 	$(top_stamp)
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl flow/top/timing.tcl top-always
 	$(top_stamp)
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_route.odb $(wildcard $(PART_GDS)) flow/top/final.tcl flow/top/timing.tcl \
+$(TOP_BUILD)/stamps/swap: $(TOP_BUILD)/5_route.odb flow/top/swap.tcl flow/top/timing.tcl flow/top/libraries.tcl \
+    flow/eco.tcl flow/common/vt_swap.tcl top-always
+	$(top_stamp)
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_2_swapped.odb $(wildcard $(PART_GDS)) flow/top/final.tcl flow/top/timing.tcl \
     flow/common/net_names.tcl \
     top-always
 	$(top_stamp)
@@ -130,6 +133,12 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/stamps/groute
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call TOP_RUN,route,,10) flow/top/droute.tcl || { rm -f $@; exit 1; }
+
+# Threshold swaps on the extraction of the routed top, which change no wire
+top-swap: $(TOP_BUILD)/5_2_swapped.odb
+$(TOP_BUILD)/5_2_swapped.odb: $(TOP_BUILD)/stamps/swap
+	$(call TOP_RUN,swap_extract,SWAP_PHASE=extract) flow/top/swap.tcl
+	$(call TOP_RUN,swap,SWAP_PHASE=swap) flow/top/swap.tcl || { rm -f $@; exit 1; }
 
 # Hand-off files: database, netlist, SPEF, SDC, GDS and picture
 top-final: $(TOP_BUILD)/final.gds
