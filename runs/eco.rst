@@ -93,9 +93,14 @@ parasitics::
    eco: 19249 of 93283 cells SLVT (20.6%)
    eco swap round 1, 261 cells swapped slow: setup wns -7.1 ps, tns -16.0 ps, hold wns 19.6 ps, tns 0.0 ps
    eco swap round 2, 15 cells swapped slow: setup wns -5.4 ps, tns -12.6 ps, hold wns 19.6 ps, tns 0.0 ps
+   eco swap round 3, 15 cells swapped slow: setup wns -1.1 ps, tns -1.1 ps, hold wns 19.6 ps, tns 0.0 ps
+   eco swap round 8, 0 cells swapped slow: setup wns -1.1 ps, tns -1.1 ps, hold wns 19.6 ps, tns 0.0 ps
+   eco swap: 355 cells swapped
 
-Swaps alone took 0.943 ns setup from -22.7 to -5.4 ps with 276 cells (0.3% of
-the instances). The round then called ``repair_timing`` for the rest, and the
+(The session's log file stops after round 2, since the session ended before it
+was flushed; these lines are from its standard output.) Swaps alone took 0.943 ns
+setup from -22.7 to -1.1 ps with 355 cells (0.4% of the instances), hold at FF
+staying at +6.5 ps. The round then called ``repair_timing`` for the rest, and the
 session ended with signal 11 in the global router's callback
 (``grt::GlobalRouter::addDirtyNet`` from ``odb::dbITerm::disconnect`` in a pin
 swap). A second try in a scratch copy of the scripts, with ``-skip_pin_swap``,
@@ -105,7 +110,10 @@ the resizer that edits the netlist goes through the global router's
 incremental callback and ends the session, while the swaps of
 ``flow/common/vt_swap.tcl`` (``replace_cell``) do not. Trial 1 ran the resizer
 on the first routed partition without this; which property of the rerouted
-database sets it off was not found.
+database sets it off was not found. A third try, with a full ``global_route`` ahead of
+the resizer (so that the router holds the nets when its callback fires), was
+stopped for memory beside the partition's detailed route before it reached the
+resizer.
 
 So a round on the rerouted base can, for now, only swap thresholds; a miss left
 after the swaps stops the stage at the resizer. Nothing was written, and no

@@ -50,6 +50,9 @@ drc, mutants,  not run (the run was stopped)
 levels
 =============  ============================================================
 
+Sign-off's static IR drop read 2.34% on VDD and 2.32% on VSS (16.4 and 16.3 mV),
+within the top's 2.5% share; signoff-1 had read 2.395% and 3.229%.
+
 The rtl check now matches every register with the RTL: the redundant registers
 of the line scoreboard and sequencer were removed at ``2b16922``, and this is
 the first layout of that RTL that the check has read. The run has no record in

@@ -31,12 +31,17 @@ equivalence, gate-level simulation, mutants and the rtl check; only the slew lim
 slow nets, and the second run (flow commit `3c2193a`, figures in `runs/signoff.csv`) ended in
 SIGNOFF OPEN: 26 checks pass, and electrical stays open on 2 pins at SS (329 ps) and 12
 clock-gate clones' SE pins at FF (327.5 ps), whose drivers need resizing and so a new route.
-On the top, global routing with the same resistance-aware option and a tie cell at each load
-of a constant ended at +1.5 ps setup and +9.1 ps hold at FF on the older partition views
-(`runs/top-closure-6.rst`, groute 16), and at -6.7 ps and +0.5 ps on the views of the first
-rerouted partition (groute 17). Detailed routing of groute 17 (in a separate build) ended with no
-violation in 6,314 s, from 23,000 after its first iteration (`runs/top-closure-6.rst`); it was
-not extracted or signed off.
+On the top, groute 17, routed in detail in a separate build, went through the final stage and a
+sign-off run that was stopped after 33 minutes for memory (`runs/top-closure-7.rst`, flow commit
+`45548e5`): routing, LVS, IR (2.34% VDD, 2.32% VSS), rtl, macros, equivalence, bench and
+gate-level simulation pass; setup (-29.4 ps at SS), hold (-27.2 ps at FF), slew (201 pins at SS)
+and the clock checks (port-register skew 88.4 ps, clock slew 120.7 ps on 9 pins) are open; DRC
+and mutants did not run. The top's global route now estimates M4 and M6 with their extracted
+capacitance, clones clock gates over spread flops, keeps hold buffers off the input ports' paths
+into clock-gate enables and repairs hold with a 20 ps margin: groute 21 ends at -15.9 ps of
+setup (one scan input path), +8.1 ps of hold at FF and 5 electrical pins. A new swap stage after
+detailed routing (`make top-swap`) took the routed groute 17 from -29.4 to +8.1 ps of setup by
+threshold swaps alone.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
@@ -54,17 +59,17 @@ not scale with the lanes.
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` at `2b16922` |
 | Core clock 0.980 ns, setup at SS with 5% OCV, partition | +14.3 ps, passes (part-closure-6, rerouted database after swaps) | partition sign-off |
 | Hold at SS and FF, partition | passes, +5.0 ps (part-closure-6) | partition sign-off |
-| Core clock 0.980 ns, setup, top | WNS -175.5 ps (signoff-1); +1.5 ps at global route (top-closure-6, groute 16) | top sign-off; `make top-groute` |
-| Hold, top | -135.4 ps at FF, 2,554 endpoints (signoff-1); +9.1 ps at FF at global route (top-closure-6, groute 16) | as above |
+| Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -15.9 ps at global route (groute 21) | top sign-off; `make top-groute`, `make top-swap` |
+| Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +8.1 ps at FF at global route (groute 21) | as above |
 | Flat timing across the hierarchy (both netlists, every SPEF) | func: setup -390.0 ps slow, hold -193.4 ps fast; shift: hold -92.0 ps fast (signoff-1) | `make flat-timing` |
-| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-6); top VDD 2.395%, VSS 3.229% (signoff-1) | sign-off `ir` |
+| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-6); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
 | Partition utilization 53% | 54.12% placed with 1,357 clock-gate clones, 59.81% routed (part-closure-1; at most 56%) | `make part-check`, `make check-part` |
 | Outline 1.6:1, long side north; die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | `make check-top` |
 | Channels between partitions at most 12 um | 10.152 um | `make check-top` |
 | SLVT at most 32% of cells | partition 19.7% of cells in its final stage (part-closure-6), top 20.8% placed (top-closure-6) | final stage, top placement |
 | Size at most 160,000 cells (partition) and 84,000 (top) | partition 77,130 and top passes, buffers and ties aside (signoff-1) | sign-off `size` |
 | Detailed routing without violations | partition: 0 after nine iterations of the reroute, 3 h 46 min on 10 threads, peak 34.5 GB, and sign-off's routing check passes (part-closure-6); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-reroute`, sign-off `routing` |
-| DRC and LVS clean | partition passes both on its rerouted database (part-closure-6); top fails both (signoff-1) | sign-off `drc`, `lvs` |
+| DRC and LVS clean | partition passes both on its rerouted database (part-closure-6); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
 | Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on its rerouted netlist (part-closure-6) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20 (`2b16922`), partition 28 of 30 and 18 of 20 (part-closure-1) | sign-off `mutants` |
@@ -97,8 +102,6 @@ sign-off run of its level. The main ones:
   only the port, and after global route setup misses by 108.0 ps and hold by 66.4 ps
   (`runs/top-closure-2.rst`). The trunk is now shared up to a tap at the row's centre
   (`runs/top-closure-3.rst`) and balanced at global route (`runs/top-closure-4.rst`).
-- The `rtl` check's 17 unmatched registers: the redundant registers were removed from the RTL
-  at `2b16922`; the check has not run on a layout of that RTL.
 - Partition slew (`runs/part-closure-6.rst`). Sign-off of the rerouted partition found 18 pins
   over the slew limit at SS (worst 357 ps against 320 ps), 2 at TT and 13 clock-gate clones' SE
   pins at FF (327.5 ps). The swap stage now swaps their drivers one threshold faster; a repair
@@ -113,22 +116,26 @@ sign-off run of its level. The main ones:
   partitions' insertion counted is 425.0 ps in the trial. Only a shorter tree reduces that.
 - Estimate against extraction. The reroute repairs on an estimate with the fitted capacitance
   per um (2 to 27% above the platform's) and resistance-aware global routing; its detailed route
-  came out 8.9 ps below that estimate's setup (`runs/part-closure-6.rst`). The top's stages still
-  use the platform's values.
-- The top's IR drop on VSS (3.229% against 2.5%, from signoff-1). The M8 pairs put VSS
-  further from the bumps than VDD, and the M8 and M9 pairs broke the rule deck's 1 um
-  spacing; both are changed (`runs/top-closure-5.rst`), judged so far only by OpenROAD's own
-  analysis (2.03% at the buffers), and not yet by sign-off.
-- The top's detailed routing. The new floorplan's route was stopped at 3,402 violations in its
-  third iteration (`runs/top-closure-5.rst`), and the top has not been routed in detail since
-  the resistance-aware global route (groute 16, `runs/top-closure-6.rst`), which also met
-  `scan_in[15]` into `u_part3` (-42.8 ps before). 15 pins are over the slew limit at global
-  route.
-- The ECO revision. A round now swaps thresholds first against sign-off's parasitics, which
-  changes no wire; on the second repaired database that reached -28.1 ps at 0.943 ns from
-  -89.9 ps, with no swappable cell left on the worst path (`runs/eco.rst`). Sizing and
-  buffering after the swaps still use the ECO routing that cannot see corner spacing. No round
-  has run on a signed-off base.
+  came out 8.9 ps below that estimate's setup (`runs/part-closure-6.rst`). The top's global
+  route now uses the capacitance fitted to its routed groute 17 on M4 and M6 (9% and 29% above
+  the platform's, `runs/top-closure-7.rst`); no routed top has been built with it yet.
+- The top's IR drop now passes sign-off on the routed groute 17 (2.34% VDD, 2.32% VSS against
+  2.5%, `runs/top-closure-7.rst`), with little margin left for the revision's higher current.
+- The top's sign-off (`runs/top-closure-7.rst`). On the routed groute 17: setup -29.4 ps at SS
+  and hold -27.2 ps at FF (scan steps between leaves that parted by 134 ps once routed), 201
+  pins over the slew limit (the estimate's capacitance), port-register skew 88.4 ps against
+  49 ps (the registers behind the input clock gates come early) and 120.7 ps of clock slew on
+  the router's port-3 word registers behind one gate; DRC and mutants did not run. The flow now
+  addresses each cause (fitted capacitance, gate clones, held enable cones, 20 ps hold margin,
+  swaps after routing), judged so far at global route (groute 21) only. The port-register skew
+  has no fix yet. The scan input paths to the far partitions run about 450 um from the west
+  edge, which leaves them about 415 ps, and move by about 10 ps from run to run.
+- The ECO revision. A round swaps thresholds first against sign-off's parasitics, which
+  changes no wire; on the swapped partition of `runs/part-closure-6.rst` that took 0.943 ns from
+  -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). On that routed database every move of
+  the resizer (pin swap, resize) ended the session in the global router's incremental callback,
+  so a round can only swap there for now; sizing and buffering after the swaps would also use
+  the ECO routing that cannot see corner spacing. No round has run on a signed-off base.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
@@ -169,7 +176,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
 | `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
 | `make part-repair`, `part-reroute`, `part-swap` | two repairs on the routed partition, each routing only the nets that it changes; the repaired netlist routed again whole; threshold swaps on its extraction (in the chain to `part-final`) |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, extraction and GDS |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, threshold swaps on the routed top's extraction, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` (written from the databases of `runs/signoff-1.rst`) |
