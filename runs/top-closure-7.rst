@@ -226,3 +226,25 @@ port's input delay is taken from the top's mean register arrival (927.1 ps at SS
 here), while the partition's clock pin is reached at 487.8 ps, and the view's
 setup arc already counts the partition's own insertion, so the 450 um from the
 west edge have about 415 ps. These results were copied into ``build/top``.
+
+Port registers at global route
+------------------------------
+
+A probe session (not kept in the repository; sign-off's clocks check stays the
+judge) walked the registers that reach a port through combinational cells
+alone (1,040 on ``clk``; sign-off counts 1,046) and read their clock arrival.
+On the routed groute 17 with its extraction it found the register that sign-off
+names, ``u_aln_input/spare_data[125]`` at 693.1 ps at SS, and arrivals up to
+817.2 ps. On groute 21 with the global route's parasitics it found 825.0 to
+886.5 ps at SS (507.4 to 540.0 ps at FF): the registers behind the input gates'
+clones are no longer early. Whether that holds once routed is not known.
+
+What failed or went unchecked
+-----------------------------
+
+The sign-off run of the routed groute 17 was stopped before DRC and mutants,
+and has no record. The estimate changes, gate clones, held enable cones and the
+20 ps hold margin have been judged at global route only; no top with them has
+been routed in detail. The swap stage was tried on groute 17's routed
+database, not in the flow's own chain. The scan input paths from the west edge
+to the far partitions remain close to their limit in the flow's timing.
