@@ -239,6 +239,31 @@ names, ``u_aln_input/spare_data[125]`` at 693.1 ps at SS, and arrivals up to
 886.5 ps at SS (507.4 to 540.0 ps at FF): the registers behind the input gates'
 clones are no longer early. Whether that holds once routed is not known.
 
+The project's own checks
+------------------------
+
+``make checks`` (commit ``ab8005b``; 28 minutes) on that routed top with the
+partition's final database of ``part-closure-6.rst``::
+
+   check-part              FAIL utilization 60.12% (target 53%, allowed 52% to 56%)
+   check-top               no item failed
+   check-clocks-part-slow  all items passed
+   check-clocks-part-fast  all items passed
+   check-clocks-top-slow   FAIL skew_clk_slow 185.2 ps (at most 98 ps); boundary_spread_slow 119.5 ps (at most 30 ps)
+   check-clocks-top-fast   FAIL skew_clk_fast 114.6 ps (at most 98 ps); boundary_spread_fast 97.2 ps (at most 30 ps)
+   flat-timing-func-slow   FAIL setup -109.9 ps (scan_in[10] to u_part2 u_value SI); hold +0.2 ps
+   flat-timing-func-fast   FAIL hold -27.2 ps (TNS -2,281.8 ps); setup +184.8 ps
+   flat-timing-shift-slow  setup +461.3 ps, hold +11.0 ps
+   flat-timing-shift-fast  FAIL hold -7.6 ps (u_bias_bank/bias_address[3] to the bias SRAM); setup +681.7 ps
+
+Into the partitions, the worst flat setup paths at SS are ``scan_in[10]`` into
+``u_part2`` (-109.9 ps: the top's last buffer drives 69.6 fF to the partition's
+pin with 250 ps of slew, and the partition's input buffer then takes 406 ps)
+and the sequencer's ``seq_finish`` into ``u_part3`` (-43.3 ps); the timing views
+had given these paths room. At FF, the router's port-0 word registers reach
+``u_part0``'s ``load_data`` flops 14.4 ps early. The partition's clock checks
+pass now (signoff-1 had 174.9 ps of skew).
+
 What failed or went unchecked
 -----------------------------
 

@@ -61,9 +61,9 @@ not scale with the lanes.
 | Hold at SS and FF, partition | passes, +5.0 ps (part-closure-6) | partition sign-off |
 | Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -15.9 ps at global route (groute 21) | top sign-off; `make top-groute`, `make top-swap` |
 | Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +8.1 ps at FF at global route (groute 21) | as above |
-| Flat timing across the hierarchy (both netlists, every SPEF) | func: setup -390.0 ps slow, hold -193.4 ps fast; shift: hold -92.0 ps fast (signoff-1) | `make flat-timing` |
+| Flat timing across the hierarchy (both netlists, every SPEF) | routed groute 17 with the partition of part-closure-6: func setup -109.9 ps slow (a scan input), hold -27.2 ps fast; shift hold -7.6 ps fast, setup met (top-closure-7) | `make flat-timing` |
 | Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-6); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
-| Partition utilization 53% | 54.12% placed with 1,357 clock-gate clones, 59.81% routed (part-closure-1; at most 56%) | `make part-check`, `make check-part` |
+| Partition utilization 53% | 60.12% on the rerouted partition of part-closure-6, with clock-gate clones and hold buffers (at most 56%; top-closure-7) | `make part-check`, `make check-part` |
 | Outline 1.6:1, long side north; die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | `make check-top` |
 | Channels between partitions at most 12 um | 10.152 um | `make check-top` |
 | SLVT at most 32% of cells | partition 19.7% of cells in its final stage (part-closure-6), top 20.8% placed (top-closure-6) | final stage, top placement |
