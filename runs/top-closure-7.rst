@@ -260,7 +260,10 @@ Into the partitions, the worst flat setup paths at SS are ``scan_in[10]`` into
 ``u_part2`` (-109.9 ps: the top's last buffer drives 69.6 fF to the partition's
 pin with 250 ps of slew, and the partition's input buffer then takes 406 ps)
 and the sequencer's ``seq_finish`` into ``u_part3`` (-43.3 ps); the timing views
-had given these paths room. At FF, the router's port-0 word registers reach
+had given these paths room. The ``seq_finish`` path, read again in a flat
+session: the top's ``place8378`` (BUFx3) drives 78.3 fF to three partitions
+with 303.5 ps of slew, and the first cell inside ``u_part3`` then takes 545 ps;
+it is one of the slew misses that the estimate's capacitance left. At FF, the router's port-0 word registers reach
 ``u_part0``'s ``load_data`` flops 14.4 ps early. The partition's clock checks
 pass now (signoff-1 had 174.9 ps of skew).
 
