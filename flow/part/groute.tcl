@@ -1,4 +1,15 @@
-# Partition global routing
+# Partition global routing and repair on the global-route estimate
+#
+# Reads the clock-tree database, routes globally, repairs slew, capacitance, setup and hold
+# on the global-route estimate with the fitted layer capacitance, legalizes, puts decaps in
+# the rows and writes groute.odb.
+#
+# The partition is routed in detail once. The flow of part-closure-5 and part-closure-6
+# routed the clock-tree netlist, repaired it twice on the extraction, and then removed every
+# wire and routed the repaired netlist again with the repair below: two detailed routes of
+# about 3 h 45 min each. The second route's repair on the global-route estimate with the
+# fitted capacitance came within 8.9 ps of the extraction (part-closure-6), so the routed
+# repairs are left out and this stage does that repair from the clock-tree netlist.
 
 source [file dirname [info script]]/session.tcl
 set build_dir $::env(PART_BUILD)
@@ -7,6 +18,16 @@ file mkdir $report_dir
 read_db $build_dir/cts.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Estimate with extracted capacitance
+# Fitted to the first routed partition's extraction (part-closure-1), the layers carry 2 to
+# 27% more capacitance per um than the platform's estimate and less resistance. The
+# estimate keeps the larger of each: the fitted capacitance and the platform's resistance.
+foreach {layer capacitance} {M2 0.1977 M3 0.1728 M4 0.1938 M5 0.1853 M6 0.2234} {
+  set resistance [dict get {M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02 M5 1.93005E-02
+    M6 1.18619E-02} $layer]
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
@@ -26,37 +47,66 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.1
+# The worst tenth of the nets by slack is routed with the layers' resistance in view. Without
+# it the reroute's first trial ended at -24.6 ps of setup with M6 at 11.7% of its tracks and
+# M3 at 59%, and the top's global route with it ended at +0.4 ps against -42.8 ps without
+# (top-closure-6).
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $report_dir/route_congestion.rpt
 write_db $build_dir/groute_initial.odb
 
-# Repair with global-route parasitics
+# Repair on the estimate
+# The slew margin is 20%: with 10% the rerouted database still had 2 pins over the limit at
+# SS and 12 at FF in sign-off (part-closure-6), on high-fanout nets whose slew the wire sets
+# (39 loads over 60 um behind a BUFx6f, 52 clock-gate SE pins over 40 um behind a BUFx16f).
+# Sign-off read 12% more slew than the swap stage's own extraction on such nets, and a
+# threshold swap of the driver took off 1.7 ps of the 7.5 ps over; only a split of the net
+# mends them.
 estimate_parasitics -global_routing
-puts "route: before repair, setup wns [format %.1f [sta::worst_slack -max]] ps,\
-  hold wns [format %.1f [sta::worst_slack -min]] ps"
-repair_design
+puts [format "route: before repair, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_start_electrical.rpt
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# Repair setup and hold in rounds, each judged on the global route of its own changes
+# One round met setup by 10.4 ps on the estimate, and after its hold buffers, legalization and
+# the incremental global route the stage read -7.0 ps, on a path whose cells are nearly all
+# SLVT, so the swap stage after routing could not mend it (part-closure-7). A round ends when
+# both setup and hold are met on the rerouted nets.
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts [format "route: repair round %d, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $round \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    break
+  }
+}
+check_placement
 global_connect
 check_supply
 estimate_parasitics -global_routing
 puts [format "route: global route, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-
-# Save the repaired routes before filling
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/route_paths.rpt
 write_db $build_dir/groute_unfilled.odb
 
-# Fill the rows before detailed routing
-# Each threshold has its own implant layer, so every flavour of filler is offered.
-# Decaps placed after routing can break spacing to the wires.
+# Put decaps in the rows before detailed routing
+# Each threshold has its own implant layer, so every flavour is offered. Decaps placed after
+# routing can break spacing to the wires. The rows are filled with decaps and fillers, and the
+# fillers are taken out again: they have no shapes beside the rails, and with them the router
+# held a quarter more instances. The detailed-route stage fills the rows after routing.
 set fillers {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -64,8 +114,16 @@ foreach vt {L R SL} {
   }
 }
 filler_placement $fillers
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "route: $removed fillers taken out for routing"
 check_placement -verbose
 global_connect
 check_supply
 write_db $build_dir/groute.odb
-

@@ -7,7 +7,7 @@ PART_ORFS_RESULTS = $(PART_BUILD)/results/asap7/attn_part/base
 PART_ORFS_REPORTS = $(PART_BUILD)/reports/asap7/attn_part/base
 PART_OPENROAD = PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-repair part-reroute part-swap part-final \
+.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-swap part-final \
   part-gds part-check part-ci part-force
 
 part-synth: $(PART_BUILD)/synth.v
@@ -18,8 +18,6 @@ part-place: $(PART_BUILD)/placed.odb
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
-part-repair: $(PART_BUILD)/repaired2_named.odb
-part-reroute: $(PART_BUILD)/rerouted.odb
 part-swap: $(PART_BUILD)/swapped.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
@@ -65,23 +63,7 @@ $(PART_BUILD)/stamps/groute: $(PART_BUILD)/cts.odb flow/part/session.tcl flow/pa
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/groute.odb flow/part/session.tcl flow/part/droute.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
-$(PART_BUILD)/stamps/repair: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl \
-    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(PART_SDC) part-force
-	$(part_stamp)
-
-$(PART_BUILD)/stamps/repair2: $(PART_BUILD)/repaired.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl \
-    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(PART_SDC) part-force
-	$(part_stamp)
-
-$(PART_BUILD)/stamps/names: $(PART_BUILD)/repaired2.odb flow/part/session.tcl flow/part/names.tcl \
-    flow/common/net_names.tcl part-force
-	$(part_stamp)
-
-$(PART_BUILD)/stamps/reroute: $(PART_BUILD)/repaired2_named.odb flow/part/session.tcl flow/part/reroute.tcl \
-    $(PART_SDC) part-force
-	$(part_stamp)
-
-$(PART_BUILD)/stamps/swap: $(PART_BUILD)/rerouted.odb flow/part/session.tcl flow/part/swap.tcl flow/eco.tcl flow/common/vt_swap.tcl \
+$(PART_BUILD)/stamps/swap: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/swap.tcl flow/eco.tcl flow/common/vt_swap.tcl \
     $(PART_SDC) part-force
 	$(part_stamp)
 
@@ -113,7 +95,10 @@ $(PART_BUILD)/placed.odb: $(PART_BUILD)/stamps/place
 	$(call part_timed,$(PART_OPENROAD) -log $(PART_BUILD)/logs/place.log flow/part/place.tcl,place)
 
 # Clock tree and routing, timed at the slow and fast corners
-# Detailed routing runs on 10 threads, the other stages on 4.
+# Detailed routing runs on 12 threads with the slow corner's libraries alone, the other
+# stages on 4. The route is the longest stage (3 h 46 min on 10 threads in part-closure-6),
+# and memory grew little with threads there (34.3 GB on 8, 35.5 GB on 10), so 12 leave room
+# on the 47 GB machine.
 PART_CORNERS_ENV = PART_CORNERS="slow fast"
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
@@ -123,47 +108,7 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
 	$(call part_timed,$(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/groute.log flow/part/groute.tcl,groute)
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
-	$(call part_timed,$(PART_CORNERS_ENV) $(subst -threads 4,-threads 10,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
-
-# Repair on the routed database, three times
-# The extract session writes the input's SPEF. The edit session repairs, writes the patched
-# DEF and fills the rows. flow/eco_route.sh
-# routes only the nets that lost their wires, with every other net held as special wiring,
-# in up to four passes on 10 threads. The finish session puts their wiring on the edited
-# database. The second repair starts from the first one's result, with its nets extracted:
-# the first one times the nets that it changes from placement, and the leaf nets that lost a
-# bank's clock pin keep their old extraction, so it left -4.5 ps of setup at SS and -7.4 ps
-# of hold at FF into bank 3 (part-closure-4).
-define part_repair
-	rm -f $(PART_BUILD)/$(3) $(PART_BUILD)/$(1)_*.def $(PART_BUILD)/$(1)_*.tcl $(PART_BUILD)/$(1)_*.txt
-	$(call part_timed,REPAIR_PHASE=extract REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(4) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_extract.log flow/part/repair.tcl,$(1)_extract)
-	$(call part_timed,REPAIR_PHASE=edit REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(4) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_edit.log flow/part/repair.tcl,$(1)_edit)
-	$(call part_timed,flow/eco_route.sh $(PART_BUILD)/$(1)_patched.def $(PART_BUILD)/$(1)_spliced.def $(PART_BUILD)/$(1) 10 $(PART_LEF_FILES),$(1)_route)
-	$(call part_timed,REPAIR_PHASE=finish REPAIR_IN=$(2) REPAIR_OUT=$(3) REPAIR_WORK=$(1) $(4) $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/$(1)_finish.log flow/part/repair.tcl,$(1)_finish)
-endef
-
-$(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
-	$(call part_repair,repair,routed.odb,repaired.odb)
-
-$(PART_BUILD)/repaired2.odb: $(PART_BUILD)/stamps/repair2
-	$(call part_repair,repair2,repaired.odb,repaired2.odb)
-
-# Names that read back
-# The first two repairs named each split buffer and its output net alike, which OpenSTA's
-# SPEF reader misreads (part-closure-5).
-$(PART_BUILD)/repaired2_named.odb: $(PART_BUILD)/stamps/names
-	$(call part_timed,$(PART_OPENROAD) -log $(PART_BUILD)/logs/names.log flow/part/names.tcl,names)
-
-# Reroute the repaired netlist whole
-# The repairs' routing held every other net as special wiring, and sign-off found 1,819
-# corner-spacing misses beside those wires (part-closure-5). flow/part/reroute.tcl removes
-# every wire, repairs on the global route and routes in detail to the router's end on 10
-# threads, in a session without timing libraries.
-$(PART_BUILD)/rerouted_groute.odb: $(PART_BUILD)/stamps/reroute
-	$(call part_timed,REROUTE_PHASE=global $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/reroute_global.log flow/part/reroute.tcl,reroute_global)
-
-$(PART_BUILD)/rerouted.odb: $(PART_BUILD)/rerouted_groute.odb
-	$(call part_timed,REROUTE_PHASE=detail $(subst -threads 4,-threads 10,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/reroute_detail.log flow/part/reroute.tcl,reroute_detail)
+	$(call part_timed,$(subst -threads 4,-threads 12,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
 
 # Mend setup on the extracted wires by threshold swaps, which move no cell and change no wire
 $(PART_BUILD)/swapped.odb: $(PART_BUILD)/stamps/swap

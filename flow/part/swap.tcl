@@ -1,6 +1,6 @@
-# Partition threshold swaps on the rerouted database
+# Partition threshold swaps on the routed database
 #
-# Times the rerouted partition on its extracted wires and mends setup by threshold swaps
+# Times the routed partition on its extracted wires and mends setup by threshold swaps
 # alone. A swap keeps the cell's footprint and pin shapes, so no cell moves and no wire
 # changes, and the routing stays as the router left it. The stage stops if any other kind
 # of change appears. Hold is mended the same way, by swaps one threshold slower. Slew is
@@ -16,7 +16,7 @@ source [file dirname [info script]]/../eco.tcl
 source [file dirname [info script]]/../common/vt_swap.tcl
 set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
-read_db $build_dir/rerouted.odb
+read_db $build_dir/routed.odb
 if {$::env(SWAP_PHASE) eq "extract"} {
   # The platform ships one rule set, so both corners read the same parasitics.
   define_process_corner -ext_model_index 0 X
