@@ -797,19 +797,20 @@ new wiring is then put on the edited database (``flow/common/def_wires.py``), an
 the stage fails on any routing or antenna violation that is left. SLVT is barred in a round that
 starts within 5 points of the 32% limit, and the stage fails above it.
 
-The base partition is repaired twice the same way on its routed database
-(``make part-repair``), at 0.980 ns and with OpenROAD's own extraction, which gave
-the same setup slack as sign-off's on the routed partition. The router does not
-check corner spacing against wires held as special wiring, and sign-off found
-1,819 such misses on the nets that the repairs rerouted. The repaired netlist is
-therefore routed again whole (``make part-reroute``, ``flow/part/reroute.tcl``):
-every wire is removed, the worst tenth of the nets by slack is routed globally
-with the layers' resistance in view, slew, setup and hold are repaired on that
-estimate with the extraction's larger capacitance per um, and the detailed route
-runs to the router's end. Setup is then mended on the extraction by threshold
-swaps alone (``make part-swap``, ``flow/part/swap.tcl``), which move no cell and
-change no wire. The timing ECO round's routing above holds other nets in the same
-way, so it meets the same limit.
+The base partition is routed in detail once. Its global-route stage
+(``make part-groute``, ``flow/part/groute.tcl``) routes the worst tenth of the
+nets by slack with the layers' resistance in view, and repairs slew (20% margin),
+capacitance, setup and hold on that estimate with the extraction's larger
+capacitance per um, in rounds that each read the incremental global route of their
+own changes. The detailed route (``make part-route``) then runs to the router's
+end. Setup is mended on the extraction by threshold swaps alone
+(``make part-swap``, ``flow/part/swap.tcl``), which move no cell and change no
+wire. An earlier flow also repaired the routed partition twice in the way of the
+ECO round above and routed the repaired netlist again whole, because the router
+does not check corner spacing against wires held as special wiring and sign-off
+found 1,819 such misses on the nets that the repairs rerouted; that took two
+detailed routes of about 3 h 45 min each (``part-closure-7.rst``). The timing ECO
+round's routing holds other nets in the same way, so it meets the same limit.
 
 ``tools/eco_count.tcl`` counts the instances that were added, removed, resized,
 swapped to another threshold or moved, against the base database and over all

@@ -64,6 +64,12 @@ groute 16          attn_engine  global route      +1.5      0         +9.1      
 groute 17          attn_engine  global route      -6.7      -7.2      +0.5       0           not run  n/a         top-closure-6.rst
 reroute 1          attn_part    detailed route    +6.6      0         +5.0       0           0        n/a         part-closure-6.rst
 droute 3           attn_engine  detailed route    n/a       n/a       n/a        0           3,482    n/a         top-closure-5.rst
+droute 4           attn_engine  detailed route    -29.4     -178.1    -27.2      0           0        n/a         top-closure-7.rst
+groute 18          attn_engine  global route      -32.3     -126.8    +8.2       0           not run  n/a         top-closure-7.rst
+groute 19          attn_engine  global route      -5.4      -22.7     +1.9       0           not run  n/a         top-closure-7.rst
+groute 20          attn_engine  global route      -15.9     -20.9     +0.2       0           not run  n/a         top-closure-7.rst
+groute 21          attn_engine  global route      -15.9     -15.9     +8.1       0           not run  n/a         top-closure-7.rst
+reroute 2          attn_part    global route      +6.2      0         +8.0       0           ended    n/a         part-closure-7.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -101,6 +107,11 @@ the top routed groute 11 for two iterations and droute 3 routes groute 13; both 
 router's count after the second iteration. Place 5 and groute 12 are the top with its buffers facing outward; the
 overflow of place 5 counts the overflowing tiles of the ten-round estimate, and
 groute 12 and 13 give hold at FF.
+
+Droute 4 of the top is groute 17 routed to no violation and extracted by the final
+stage; its hold is at FF. Groute 18 to 21 give the worse hold of the two corners.
+Reroute 2 gives its global phase's estimate: its detailed route was ended by a machine
+restart after about four hours, at 2 violations, with no database written.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares

@@ -20,8 +20,11 @@ edge, the four partitions in a row below it (supply grid not drawn).*
 ## Status
 
 The design is not signed off. The last whole sign-off run of the top (`runs/signoff-1.rst`,
-flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL. The partition is now routed
-whole after its two repairs (`make part-reroute`, `runs/part-closure-6.rst`): the repaired
+flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL. The databases of the runs below
+were lost with their build machine, and the partition flow now routes in detail once, from the
+clock-tree netlist repaired on its global route (`runs/part-closure-7.rst`); until that flow is
+rebuilt and signed off, the partition's figures stand on the earlier flow. That flow routed the
+partition whole after its two repairs (`runs/part-closure-6.rst`): the repaired
 netlist was routed globally with the worst tenth of the nets resistance-aware, repaired on
 that estimate and routed in detail to 0 violations, and threshold swaps, which change no
 wire, then mended setup on the extraction. Its first sign-off run (`runs/part-closure-6.rst`,
@@ -68,7 +71,7 @@ not scale with the lanes.
 | Channels between partitions at most 12 um | 10.152 um | `make check-top` |
 | SLVT at most 32% of cells | partition 19.7% of cells in its final stage (part-closure-6), top 20.8% placed (top-closure-6) | final stage, top placement |
 | Size at most 160,000 cells (partition) and 84,000 (top) | partition 77,130 and top passes, buffers and ties aside (signoff-1) | sign-off `size` |
-| Detailed routing without violations | partition: 0 after nine iterations of the reroute, 3 h 46 min on 10 threads, peak 34.5 GB, and sign-off's routing check passes (part-closure-6); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-reroute`, sign-off `routing` |
+| Detailed routing without violations | partition: 0 after nine iterations of the reroute, 3 h 46 min on 10 threads, peak 34.5 GB, and sign-off's routing check passes (part-closure-6); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-route`, sign-off `routing` |
 | DRC and LVS clean | partition passes both on its rerouted database (part-closure-6); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
 | Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on its rerouted netlist (part-closure-6) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
@@ -174,8 +177,8 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global and detailed routing, extraction with netlist, SPEF and SDC, GDS |
-| `make part-repair`, `part-reroute`, `part-swap` | two repairs on the routed partition, each routing only the nets that it changes; the repaired netlist routed again whole; threshold swaps on its extraction (in the chain to `part-final`) |
+| `make part-cts`, `part-groute`, `part-route`, `part-final`, `part-gds` | partition clock tree, global routing with repair on its estimate, one detailed route to the router's end on 12 threads, extraction with netlist, SPEF and SDC, GDS |
+| `make part-swap` | threshold swaps on the routed partition's extraction (in the chain to `part-final`) |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, threshold swaps on the routed top's extraction, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
