@@ -118,3 +118,33 @@ resizer.
 So a round on the rerouted base can, for now, only swap thresholds; a miss left
 after the swaps stops the stage at the resizer. Nothing was written, and no
 sign-off ran.
+
+Cause of the crash, on a small routed block
+-------------------------------------------
+
+The crash was reproduced on the flow's ``gcd`` example for ASAP7, routed with
+the partition's global-route and detailed-route scripts and opened in an ECO
+session that follows ``flow/part/eco_1.tcl`` at a clock tight enough for the
+resizer to work (probe scripts outside the repository)::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+
+``repair_timing`` switches the parasitics source to detailed routing when
+``design_is_routed`` says that every net is routed, and the resizer then edits
+through the global router's incremental callback, which has no nets in a
+session that never ran ``global_route``. With one net left unwired, or after
+``repair_design`` had added buffers with unwired nets, the same session did not
+crash, which fits trial 1. A full or incremental ``global_route`` ahead of the
+resizer stopped the crash too, but the router then removed the wires of every
+net that the resizer touched, threshold swaps included.
+
+The round now overrides ``design_is_routed`` to answer no around its repairs
+(``flow/part/eco_1.tcl``), so the resizer estimates the nets it edits from
+placement and removes no wire, and each round reads sign-off's parasitics back.
+On the small block that took setup from -70.7 to +18.2 ps with 20 resizes, 12
+pin swaps and 20 hold buffers, with every unchanged net keeping its wires. It
+has not yet run on the partition. The override rests on the tool's Tcl
+procedure; a version that moves the check into C++ would bypass it silently.

@@ -118,6 +118,18 @@ set repair_needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] 
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 puts "eco: [expr {$repair_needed ? {repair after the swaps} : {swaps alone}}]"
 
+# Hide the routing from repair_timing
+# On a database whose every net is routed, repair_timing takes the detailed-routing
+# parasitics source, and the resizer then edits through the global router's incremental
+# callback, which crashes on the first edit in a session that never ran global_route
+# (trial 3 in eco.rst). With the check answering no, the resizer estimates the nets it edits
+# from placement and removes no wire; the round reads sign-off's parasitics back after each
+# repair.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+
 # Repair slew and capacitance
 # The resizer stopped with EST-0104 after the swaps' rounds of read_spef, so the placement
 # estimate comes first again and the parasitics are read back over it.
@@ -148,6 +160,8 @@ for {set round 1} {$repair_needed && $round <= 4} {incr round} {
   }
 }
 eco_report_slack "eco repaired" $corners
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
 
 # Legalize the new and resized cells only
 eco_legalize $block [eco_changes $block $record]
