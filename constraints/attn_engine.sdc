@@ -144,3 +144,10 @@ set_input_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_po
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[26]}]
 set_output_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_ports {scan_out[26]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[26]}]
+
+# Take setup off the core scan inputs outside shift, because in func every register that they
+# reach samples SI with scan_en held at 0 (flat timing proves it on the netlists), and shift
+# times them at 10 ns. Their hold checks stay.
+if {$mode ne "shift"} {
+  set_false_path -setup -from $core_scan_inputs
+}

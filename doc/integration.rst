@@ -65,9 +65,9 @@ assume the following external delays, as fractions of the ``clk`` period.
      - 5.0 ns
      - 5.0 ns
    * - ``scan_in``, ``scan_out`` in shift mode
-     - 50% of 10 ns
-     - 5.0 ns
-     - 5.0 ns
+     - 10% of 10 ns
+     - 1.0 ns
+     - 1.0 ns
 
 
 Clocks
@@ -149,6 +149,9 @@ mode needs ``test_mode`` and ``scan_en`` high and both clocks at 10 ns
    * - 26
      - Register-port chain
      - ``reg_clk``
+
+In functional mode the core scan inputs have no setup check, so their level
+may change at any time, but their hold check against ``clk`` stays.
 
 The longest chains are the partitions' chains at about 1,960 flops, so a load
 takes about 20 us. The scan insertion report gives the

@@ -728,13 +728,20 @@ The ready signals get the budget of their own stream.
      - 5.0
      - 4.97
    * - ``scan_in``, ``scan_out`` (shift mode)
-     - 50% of 10 ns
-     - 5.0
-     - 5.0
-     - 4.97
+     - 10% of 10 ns
+     - 1.0
+     - 1.0
+     - 8.97
 
 The inside figure is the period less the external delay and the setup
-uncertainty. Every stream port has its register under the pin, so the inside
+uncertainty. The scan ports keep 90% inside, because a chain of the top's own
+flops can end across the block from its pin. In func mode the core scan inputs
+(``scan_in[0]`` to ``scan_in[25]``) have no setup check, because every flop that
+they reach samples SI only while ``scan_en`` is high. Flat timing proves this on
+the netlists in func mode, and their hold checks stay. Before this exception, the
+scan input paths to the far partitions, about 450 um from the west pins, were the
+top's worst setup paths at global route (-15.9 ps into ``u_part3`` in groute 21,
+``top-closure-7.rst``). Every stream port has its register under the pin, so the inside
 path is a short wire and one flop.
 
 The partition boundary is budgeted flop to flop. A partition input or output is

@@ -208,3 +208,39 @@ proc judge_signal_layers {block item limit} {
       [expr {[llength $wrong] ? "[llength $wrong] nets above M$limit: [join [lrange $wrong 0 4] {; }]" : "$routed routed nets, highest layer M$highest (at most M$limit)"}]
   }
 }
+
+# Count the endpoints of scan inputs that are not an SI pin with SE held at 0
+# The func constraints take setup off the core scan inputs, and this is the proof: with
+# scan_en held at 0, a scan flop samples D, so an SI pin held so carries no func path. Any
+# other endpoint, or an SE pin that the case analysis does not hold at 0, counts as a miss.
+proc scan_input_misses {ports} {
+  set ends 0
+  set misses 0
+  foreach port $ports {
+    set port_ends [get_fanout -from $port -endpoints_only]
+    if {![llength $port_ends]} {
+      puts "  [get_full_name $port] reaches no endpoint"
+      incr misses
+    }
+    foreach end $port_ends {
+      incr ends
+      if {[llength [get_ports -quiet [get_full_name $end]]]} {
+        puts "  [get_full_name $port] reaches the port [get_full_name $end]"
+        incr misses
+        continue
+      }
+      set enable ""
+      foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          set enable $pin
+        }
+      }
+      set value [expr {$enable eq "" ? "none" : [sta::pin_sim_logic_value $enable]}]
+      if {[get_property $end lib_pin_name] ne "SI" || $value ne "0"} {
+        puts "  [get_full_name $port] reaches [get_full_name $end] with SE at $value"
+        incr misses
+      }
+    }
+  }
+  return [list $ends $misses]
+}

@@ -36,7 +36,7 @@ CHECKS_CLOCK_TARGETS := check-clocks-part-slow check-clocks-part-fast check-cloc
 CHECKS_TIMING_TARGETS := flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 CHECKS_TARGETS := check-part check-top $(CHECKS_CLOCK_TARGETS) $(CHECKS_TIMING_TARGETS)
 
-.PHONY: checks check-part check-top check-clocks flat-timing $(CHECKS_CLOCK_TARGETS) $(CHECKS_TIMING_TARGETS)
+.PHONY: checks check-part check-top check-clocks flat-timing scan-proof-selftest $(CHECKS_CLOCK_TARGETS) $(CHECKS_TIMING_TARGETS)
 
 # Run every check
 # Each runs to its end even after another has failed, so one call reports all of them.
@@ -76,3 +76,7 @@ $(CHECKS_TIMING_TARGETS): flat-timing-%:
 	  TOP_SPEF_SLOW=$(CHECKS_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(CHECKS_TOP_SPEF_FAST) \
 	  PART_SPEF_SLOW=$(CHECKS_PART_SPEF_SLOW) PART_SPEF_FAST=$(CHECKS_PART_SPEF_FAST) \
 	  $(CHECKS_STA) tools/flat_timing.tcl)
+
+# Show the scan-input proof of flat timing failing on planted inputs
+scan-proof-selftest:
+	$(call CHECKS_LOGGED,$(CHECKS_STA) tools/scan_inputs_selftest.tcl)

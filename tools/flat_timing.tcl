@@ -153,6 +153,23 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Prove the setup exception on the scan inputs
+if {$mode eq "func"} {
+  set scan_inputs {}
+  for {set chain 0} {$chain < 26} {incr chain} {
+    lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  }
+  lassign [scan_input_misses $scan_inputs] ends misses
+  if {$ends == 0} {
+    stop "the core scan inputs reach no endpoint"
+  }
+  set verdict [expr {$misses ? "FAIL" : "PASS"}]
+  puts "$verdict  scan   func  $corner [llength $scan_inputs] core scan inputs reach $ends endpoints, $misses not an SI pin held by SE at 0"
+  if {$misses} {
+    incr failures
+  }
+}
+
 # Find the registers on either side of the partition ports
 # Every partition port is registered, so a path between these sets crosses the boundary.
 # Naming the registers by -from and -to keeps the search to their cones, where -through on
