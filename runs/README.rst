@@ -70,6 +70,8 @@ groute 19          attn_engine  global route      -5.4      -22.7     +1.9      
 groute 20          attn_engine  global route      -15.9     -20.9     +0.2       0           not run  n/a         top-closure-7.rst
 groute 21          attn_engine  global route      -15.9     -15.9     +8.1       0           not run  n/a         top-closure-7.rst
 reroute 2          attn_part    global route      +6.2      0         +8.0       0           ended    n/a         part-closure-7.rst
+groute 22          attn_engine  global route      -64.0     -88.0     +7.7       0           not run  n/a         top-closure-8.rst
+groute 23          attn_engine  global route      -10.2     -23.8     +3.4       0           not run  n/a         top-closure-8.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -111,7 +113,9 @@ groute 12 and 13 give hold at FF.
 Droute 4 of the top is groute 17 routed to no violation and extracted by the final
 stage; its hold is at FF. Groute 18 to 21 give the worse hold of the two corners.
 Reroute 2 gives its global phase's estimate: its detailed route was ended by a machine
-restart after about four hours, at 2 violations, with no database written.
+restart after about four hours, at 2 violations, with no database written. Groute 22
+and 23 of the top ran on views of the rebuilt partition's clock-tree database; their hold
+is the worse of the two corners.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares
