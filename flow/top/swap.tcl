@@ -58,6 +58,12 @@ vt_swap_paths $block slow 5 5 0.27 $reannotate swap $top_corners
 foreach corner {fast slow} {
   vt_swap_hold $block $corner 2 20 $reannotate swap $top_corners
 }
+
+# Swap the drivers of slow nets
+# The routed groute 17 had 201 pins over the slew limit at SS in sign-off (top-closure-7), and
+# global route still leaves a few on high-fanout buffers (top-closure-8). A driver one threshold
+# faster takes a few ps off each, as in the partition's stage.
+vt_swap_slew $block 300 5 0.27 $reannotate $reports/swap_slew.rpt swap $top_corners
 set changes [eco_changes $block $record]
 eco_report_changes "swap" $changes
 foreach kind {added removed resized moved rewired} {
