@@ -67,6 +67,13 @@ estimate_parasitics -global_routing
 puts [format "route: before repair, setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/route_start_electrical.rpt
+
+# Split nets of more than 32 loads
+# Every slew miss that sign-off found on a routed partition sat on a net of 39 to 66 loads spread
+# over 40 to 60 um, which the estimate read under the limit with the margin (part-closure-6,
+# part-closure-8: 346.7 ps at SS behind a BUFx10 with 66 loads). The limit holds in this
+# session only.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -74,13 +81,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Repair setup and hold in rounds, each judged on the global route of its own changes
+# The hold margin is 12 ps: with 8 ps, a scan step across clock leaves read +8.0 ps here and
+# -2.8 ps on the extraction, with no cell that a threshold swap could slow (part-closure-8).
 # One round met setup by 10.4 ps on the estimate, and after its hold buffers, legalization and
 # the incremental global route the stage read -7.0 ps, on a path whose cells are nearly all
 # SLVT, so the swap stage after routing could not mend it (part-closure-7). A round ends when
 # both setup and hold are met on the rerouted nets.
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  repair_timing -hold -hold_margin 12 -allow_setup_violations
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
