@@ -72,6 +72,9 @@ groute 21          attn_engine  global route      -15.9     -15.9     +8.1      
 reroute 2          attn_part    global route      +6.2      0         +8.0       0           ended    n/a         part-closure-7.rst
 groute 22          attn_engine  global route      -64.0     -88.0     +7.7       0           not run  n/a         top-closure-8.rst
 groute 23          attn_engine  global route      -10.2     -23.8     +3.4       0           not run  n/a         top-closure-8.rst
+groute 5           attn_part    global route      +10.4     0         +8.0       0           not run  n/a         part-closure-8.rst
+droute 4           attn_part    detailed route    +7.7      0         +0.6       0           0        n/a         part-closure-8.rst
+groute 6           attn_part    global route      +6.1      0         +11.7      0           not run  n/a         part-closure-8.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -115,7 +118,9 @@ stage; its hold is at FF. Groute 18 to 21 give the worse hold of the two corners
 Reroute 2 gives its global phase's estimate: its detailed route was ended by a machine
 restart after about four hours, at 2 violations, with no database written. Groute 22
 and 23 of the top ran on views of the rebuilt partition's clock-tree database; their hold
-is the worse of the two corners.
+is the worse of the two corners. Groute 5 and 6 of the partition start from the same
+clock tree of a clean rebuild; droute 4 is groute 5 routed once, with sign-off's slack after
+the swap stage.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares
