@@ -61,19 +61,42 @@ The worst path now runs from ``u_reset/logic_reset`` through its buffer tree to
 D pin. The six slew misses are on buffers of the same kind of high-fanout
 nets (worst ``place8422/Y`` at 347.5 ps against 320 ps).
 
-=======================  ==========  ==========
-Figure                   Groute 22   Groute 23
-=======================  ==========  ==========
-Setup at SS (980 ps)     -64.0 ps    -10.2 ps
-Setup TNS                -88.0 ps    -23.8 ps
-Hold at FF               +7.7 ps     +3.4 ps
-Slew misses (estimate)   5           6
-=======================  ==========  ==========
+=======================  ==========  ==========  ==========
+Figure                   Groute 22   Groute 23   Groute 24
+=======================  ==========  ==========  ==========
+Partition views          tree        tree        routed
+Setup at SS (980 ps)     -64.0 ps    -10.2 ps    -100.7 ps
+Setup TNS                -88.0 ps    -23.8 ps    -505.4 ps
+Hold at FF               +7.7 ps     +3.4 ps     -16.7 ps
+Slew misses (estimate)   5           6           0
+=======================  ==========  ==========  ==========
+
+Groute 24: on the routed partition's views
+------------------------------------------
+
+At commit ``8d7b1a1``, with views of the rebuilt partition's first routed
+database (``part-closure-8.rst``, droute 4), whose insertion is 320.4 ps rising
+at SS and 207.7 ps at FF, 82 ps and 80 ps less than the tree's estimate::
+
+   groute: worst skew 256.7 ps, partitions' insertion included
+   groute: setup at 980 ps (slow), wns -100.7 ps, tns -505.4 ps
+   groute: hold at slow, wns 8.9 ps, tns 0.0 ps
+   groute: hold at fast, wns -16.7 ps, tns -356.1 ps
+   groute: electrical violations in groute_electrical.rpt: 0 lines
+
+The partitions came out within 7.2 ps of the top's flops after balancing. The
+worst setup paths are inside the top's output gate, from
+``u_result/u_output_gate/lookup_sigmoid[20]`` to ``partial_low[1][23]``: the
+launch flop is clocked at 977.7 ps and the capture flop at 808.9 ps, so 168.8 ps
+of the top's own skew runs against a 24-cell path. The top's mean register
+arrival at SS fell from 977.9 ps (groute 23) to 872.6 ps with the shorter
+insertion of the partitions. Why these two flops part by 169 ps was not
+analysed in this run.
 
 What was not checked
 --------------------
 
-Neither preview was routed in detail or signed off, and the views were not the
-routed partition's. The skew between the top's own leaves that sets the reset
+None of the previews was routed in detail or signed off, and groute 22 and 23
+did not use the routed partition's views. The skew between the top's own leaves that sets the reset
 path is the one that the top's clock check reports (185.2 ps at SS on the routed
 groute 17, ``top-closure-7.rst``); it has no fix yet.

@@ -20,31 +20,32 @@ edge, the four partitions in a row below it (supply grid not drawn).*
 ## Status
 
 The design is not signed off. The last whole sign-off run of the top (`runs/signoff-1.rst`,
-flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL. The databases of the runs below
-were lost with their build machine, and the partition flow now routes in detail once, from the
-clock-tree netlist repaired on its global route (`runs/part-closure-7.rst`); until that flow is
-rebuilt and signed off, the partition's figures stand on the earlier flow. That flow routed the
-partition whole after its two repairs (`runs/part-closure-6.rst`): the repaired
-netlist was routed globally with the worst tenth of the nets resistance-aware, repaired on
-that estimate and routed in detail to 0 violations, and threshold swaps, which change no
-wire, then mended setup on the extraction. Its first sign-off run (`runs/part-closure-6.rst`,
-flow commit `cb3c2a8`) passed routing, DRC, LVS, setup and hold at every corner, IR, clocks,
-equivalence, gate-level simulation, mutants and the rtl check; only the slew limit was open
-(18 pins at SS, worst 357 ps against 320 ps). The swap stage now also swaps the drivers of
-slow nets, and the second run (flow commit `3c2193a`, figures in `runs/signoff.csv`) ended in
-SIGNOFF OPEN: 26 checks pass, and electrical stays open on 2 pins at SS (329 ps) and 12
-clock-gate clones' SE pins at FF (327.5 ps), whose drivers need resizing and so a new route.
-On the top, groute 17, routed in detail in a separate build, went through the final stage and a
-sign-off run that was stopped after 33 minutes for memory (`runs/top-closure-7.rst`, flow commit
-`45548e5`): routing, LVS, IR (2.34% VDD, 2.32% VSS), rtl, macros, equivalence, bench and
-gate-level simulation pass; setup (-29.4 ps at SS), hold (-27.2 ps at FF), slew (201 pins at SS)
-and the clock checks (port-register skew 88.4 ps, clock slew 120.7 ps on 9 pins) are open; DRC
-and mutants did not run. The top's global route now estimates M4 and M6 with their extracted
+flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL.
+
+The partition now routes in detail once: its global-route stage repairs the clock-tree netlist
+on the estimate, and the detailed route runs to the router's end on 12 threads
+(`runs/part-closure-7.rst`). Rebuilt that way from an empty build folder (flow at `1532e11`,
+`runs/part-closure-8.rst`), it routed to 0 violations in 2 h 42 min, and its sign-off run
+(flow commit `668f465`, figures in `runs/signoff.csv`) ended in SIGNOFF OPEN: 26 checks pass,
+among them routing, DRC, LVS, IR (partition share), setup (+7.7 ps at SS) and hold (+0.6 ps),
+clocks, equivalence, gate-level simulation and mutants. Electrical stays open on 36 pins at SS
+(worst 346.7 ps against 320 ps), every one a load of one net of 66 loads behind an SLVT BUFx10.
+The global-route stage now splits nets of more than 32 loads and repairs hold with 12 ps; that
+run is the next one (`runs/part-closure-8.rst`, second global route).
+
+The top has not been routed since the earlier partition flow. On the routed groute 17 (flow
+commit `45548e5`, `runs/top-closure-7.rst`) a sign-off run that was stopped for memory passed
+routing, LVS, IR (2.34% VDD, 2.32% VSS), rtl, macros, equivalence, bench and gate-level
+simulation, with setup (-29.4 ps at SS), hold (-27.2 ps at FF), slew (201 pins) and the clock
+checks open. Since then the top's global route estimates M4 and M6 with their extracted
 capacitance, clones clock gates over spread flops, keeps hold buffers off the input ports' paths
-into clock-gate enables and repairs hold with a 20 ps margin: groute 21 ends at -15.9 ps of
-setup (one scan input path), +8.1 ps of hold at FF and 5 electrical pins. A new swap stage after
-detailed routing (`make top-swap`) took the routed groute 17 from -29.4 to +8.1 ps of setup by
-threshold swaps alone.
+into clock-gate enables and repairs hold with a 20 ps margin; a swap stage after detailed
+routing mends setup and slew by threshold swaps; and the func constraints take setup off the
+core scan inputs, which only shift uses, with flat timing proving it on the netlists
+(`runs/top-closure-8.rst`). On views of the rebuilt partition's clock tree the top's global
+route ends at -10.2 ps of setup and +3.4 ps of hold at FF (groute 23); on views of its routed
+database, at -100.7 ps and -16.7 ps (groute 24), with 169 ps of the top's own clock skew
+against the worst path inside the output gate.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
@@ -60,25 +61,25 @@ not scale with the lanes.
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` at `2b16922` |
-| Core clock 0.980 ns, setup at SS with 5% OCV, partition | +14.3 ps, passes (part-closure-6, rerouted database after swaps) | partition sign-off |
-| Hold at SS and FF, partition | passes, +5.0 ps (part-closure-6) | partition sign-off |
+| Core clock 0.980 ns, setup at SS with 5% OCV, partition | +7.7 ps, passes (part-closure-8, droute 4 after swaps) | partition sign-off |
+| Hold at SS and FF, partition | passes, +0.6 ps at FF (part-closure-8) | partition sign-off |
 | Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -15.9 ps at global route (groute 21) | top sign-off; `make top-groute`, `make top-swap` |
 | Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +8.1 ps at FF at global route (groute 21) | as above |
 | Flat timing across the hierarchy (both netlists, every SPEF) | routed groute 17 with the partition of part-closure-6: func setup -109.9 ps slow (a scan input), hold -27.2 ps fast; shift hold -7.6 ps fast, setup met (top-closure-7) | `make flat-timing` |
-| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-6); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
-| Partition utilization 53% | 60.12% on the rerouted partition of part-closure-6, with clock-gate clones and hold buffers (at most 56%; top-closure-7) | `make part-check`, `make check-part` |
+| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.349% worst rail, passes (part-closure-8); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
+| Partition utilization 53% | 59.99% on droute 4 of part-closure-8, with clock-gate clones and hold buffers (at most 56%) | `make part-check`, `make check-part` |
 | Outline 1.6:1, long side north; die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | `make check-top` |
 | Channels between partitions at most 12 um | 10.152 um | `make check-top` |
-| SLVT at most 32% of cells | partition 19.7% of cells in its final stage (part-closure-6), top 20.8% placed (top-closure-6) | final stage, top placement |
+| SLVT at most 32% of cells | partition 20.3% of cells in its final stage (part-closure-8), top 20.8% placed (top-closure-6) | final stage, top placement |
 | Size at most 160,000 cells (partition) and 84,000 (top) | partition 77,130 and top passes, buffers and ties aside (signoff-1) | sign-off `size` |
-| Detailed routing without violations | partition: 0 after nine iterations of the reroute, 3 h 46 min on 10 threads, peak 34.5 GB, and sign-off's routing check passes (part-closure-6); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-route`, sign-off `routing` |
-| DRC and LVS clean | partition passes both on its rerouted database (part-closure-6); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
-| Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on its rerouted netlist (part-closure-6) | sign-off `bench`, `gatesim` |
+| Detailed routing without violations | partition: 0 after six iterations, 2 h 42 min on 12 threads, peak 36.3 GB, and sign-off's routing check passes (part-closure-8); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-route`, sign-off `routing` |
+| DRC and LVS clean | partition passes both on droute 4 (part-closure-8); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
+| Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on droute 4's netlist (part-closure-8) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20 (`2b16922`), partition 28 of 30 and 18 of 20 (part-closure-1) | sign-off `mutants` |
 | Scan shift through every chain | passes on the routed netlists of both levels (signoff-1) | `make scan-shift` |
 | No control output unknown after reset (four-state) | passes on the RTL (`2b16922`) and on the routed netlists (signoff-1) | `make fourstate` |
-| 1.06 GHz (0.943 ns) by timing ECO | the rerouted partition reads -30.4 ps at SS in its final stage (part-closure-6); on the second repaired database, threshold swaps alone took -89.9 to -28.1 ps (`runs/eco.rst`); no round finished | `make part-eco` |
+| 1.06 GHz (0.943 ns) by timing ECO | droute 4 of the partition reads -29.3 ps at SS in its final stage (part-closure-8); on the second repaired database, threshold swaps alone took -89.9 to -28.1 ps (`runs/eco.rst`); no round finished | `make part-eco` |
 
 ## What is open
 
@@ -105,23 +106,24 @@ sign-off run of its level. The main ones:
   only the port, and after global route setup misses by 108.0 ps and hold by 66.4 ps
   (`runs/top-closure-2.rst`). The trunk is now shared up to a tap at the row's centre
   (`runs/top-closure-3.rst`) and balanced at global route (`runs/top-closure-4.rst`).
-- Partition slew (`runs/part-closure-6.rst`). Sign-off of the rerouted partition found 18 pins
-  over the slew limit at SS (worst 357 ps against 320 ps), 2 at TT and 13 clock-gate clones' SE
-  pins at FF (327.5 ps). The swap stage now swaps their drivers one threshold faster; a repair
-  that adds or resizes cells would need another whole route (3 h 46 min), because the ECO
-  routing of the repair stage, which holds every other net as special wiring, cannot see corner
-  spacing against those wires (`runs/part-closure-5.rst`).
+- Partition slew (`runs/part-closure-8.rst`). Sign-off of droute 4 found 36 pins over the slew
+  limit at SS (worst 346.7 ps against 320 ps) and 39 at FF, all loads of one net of 66 loads
+  that the global route's estimate read under the limit with its 20% margin. Earlier builds
+  missed on nets of 39 and 52 loads in the same way. The global-route stage now splits every
+  net of more than 32 loads (1,099 buffers in 620 nets); its route is the next run.
 - Top clock latency. With the partitions balanced at global route (`runs/top-closure-4.rst`),
   the top's registers are clocked about 700 ps after the port at FF and 1,077 ps at SS. With 5%
   OCV early on one side and late on the other, an input port's hold check opens by about 90 ps
   (`aln_data[200]` into `u_aln_input`: -13.2 ps in the stage's report and -8.5 ps in a probe
   that routed the same database globally again, both after repair), and the worst skew with the
   partitions' insertion counted is 425.0 ps in the trial. Only a shorter tree reduces that.
-- Estimate against extraction. The reroute repairs on an estimate with the fitted capacitance
-  per um (2 to 27% above the platform's) and resistance-aware global routing; its detailed route
-  came out 8.9 ps below that estimate's setup (`runs/part-closure-6.rst`). The top's global
-  route now uses the capacitance fitted to its routed groute 17 on M4 and M6 (9% and 29% above
-  the platform's, `runs/top-closure-7.rst`); no routed top has been built with it yet.
+- Estimate against extraction. The partition's global-route stage repairs on an estimate with
+  the fitted capacitance per um (2 to 27% above the platform's) and resistance-aware global
+  routing. Its detailed route came out 8.9 ps below that estimate's setup in
+  `runs/part-closure-6.rst`, but 41.1 ps below it in droute 4 (`runs/part-closure-8.rst`), where
+  threshold swaps then met setup with 136 cells. The top's global route uses the capacitance
+  fitted to its routed groute 17 on M4 and M6 (9% and 29% above the platform's,
+  `runs/top-closure-7.rst`); no routed top has been built with it yet.
 - The top's IR drop now passes sign-off on the routed groute 17 (2.34% VDD, 2.32% VSS against
   2.5%, `runs/top-closure-7.rst`), with little margin left for the revision's higher current.
 - The top's sign-off (`runs/top-closure-7.rst`). On the routed groute 17: setup -29.4 ps at SS
@@ -131,14 +133,20 @@ sign-off run of its level. The main ones:
   the router's port-3 word registers behind one gate; DRC and mutants did not run. The flow now
   addresses each cause (fitted capacitance, gate clones, held enable cones, 20 ps hold margin,
   swaps after routing), judged so far at global route (groute 21) only. The port-register skew
-  has no fix yet. The scan input paths to the far partitions run about 450 um from the west
-  edge, which leaves them about 415 ps, and move by about 10 ps from run to run.
+  has no fix yet. The scan input paths to the far partitions, about 450 um from the west edge,
+  no longer carry a func setup check (`runs/top-closure-8.rst`).
+- The top's own clock skew. On views of the routed partition (groute 24,
+  `runs/top-closure-8.rst`) the worst setup path, inside the output gate, loses 168.8 ps to the
+  skew between two of the top's own flops, and the top's clock check read 185.2 ps of skew at SS
+  on the routed groute 17 (at most 98 ps). Its cause has not been analysed.
 - The ECO revision. A round swaps thresholds first against sign-off's parasitics, which
   changes no wire; on the swapped partition of `runs/part-closure-6.rst` that took 0.943 ns from
-  -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). On that routed database every move of
-  the resizer (pin swap, resize) ended the session in the global router's incremental callback,
-  so a round can only swap there for now; sizing and buffering after the swaps would also use
-  the ECO routing that cannot see corner spacing. No round has run on a signed-off base.
+  -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). The resizer then crashed in the
+  global router's callback, because `repair_timing` takes the detailed-routing parasitics when
+  every net is routed; the round now hides the routing from it, which cleared the crash on a
+  small routed block but has not run on the partition. Sizing and buffering after the swaps
+  use the ECO routing, which cannot see corner spacing against held wires. No round has run on
+  a signed-off base.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
