@@ -90,8 +90,16 @@ worst setup paths are inside the top's output gate, from
 launch flop is clocked at 977.7 ps and the capture flop at 808.9 ps, so 168.8 ps
 of the top's own skew runs against a 24-cell path. The top's mean register
 arrival at SS fell from 977.9 ps (groute 23) to 872.6 ps with the shorter
-insertion of the partitions. Why these two flops part by 169 ps was not
-analysed in this run.
+insertion of the partitions. A probe on the tree-stage database, with
+placement parasitics (not kept in the repository), read the same path at
+-89.7 ps: the data path alone takes 946.4 ps from the launch clock pin, more
+than the 911.3 ps that the period leaves after uncertainty and setup, through a
+BUFx16f whose wire takes 105.9 ps and 24 SLVT cells. The two clock pins part
+at the ninth level of the top's tree, about 700 ps from the port, so the
+unshared branches carry about 200 and 150 ps under 5% OCV, and the capture leaf is
+about 58 ps earlier than the launch leaf at nominal delay. The path was not
+among the failing ones in groute 23, so its placement or repair differed
+between the runs.
 
 What was not checked
 --------------------

@@ -138,7 +138,10 @@ sign-off run of its level. The main ones:
 - The top's own clock skew. On views of the routed partition (groute 24,
   `runs/top-closure-8.rst`) the worst setup path, inside the output gate, loses 168.8 ps to the
   skew between two of the top's own flops, and the top's clock check read 185.2 ps of skew at SS
-  on the routed groute 17 (at most 98 ps). Its cause has not been analysed.
+  on the routed groute 17 (at most 98 ps). On that path the data alone takes 946.4 ps at the
+  tree stage's estimate, against 911.3 ps left by the period, and the two leaves part about
+  700 ps down the tree, so 5% OCV on the unshared branches and 58 ps of nominal skew come on
+  top. The top's tree is long because its flops are delayed to the partitions' insertion.
 - The ECO revision. A round swaps thresholds first against sign-off's parasitics, which
   changes no wire; on the swapped partition of `runs/part-closure-6.rst` that took 0.943 ns from
   -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). The resizer then crashed in the
