@@ -184,7 +184,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (28 minutes from a clean checkout at `c9a69c3`, with a partition routing run beside it on 10 of the 15 cores; 19 minutes alone at `de50cb0`): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command (16 minutes from a clean checkout at `1532e11` beside the partition's synthesis and placement; 29 minutes at `e9a8911` on 3 cores beside the partition's detailed route): tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the scan-input proof's self-test, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
 | `make model-test` | reference-model self-test (`tools/test_model.py`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
