@@ -196,6 +196,7 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` (written from the databases of `runs/signoff-1.rst`) |
 | `make part-eco`, `make top-eco`, `make signoff-eco` | one timing ECO round of each level at 0.943 ns from the signed-off base database, and the revision's sign-off runs |
 | `make eco-count-selftest` | shows the ECO change count fail on a database with 6% of its cells changed |
+| `make scan-proof-selftest` | shows flat timing's proof of the scan-input exception fail on planted inputs |
 | `make checks`, `make scan-shift`, `make fourstate` | the project's own checks: floorplans, clock trees, flat timing, scan shift, four-state reset |
 | `make formal` | SymbiYosys proofs that the bank write queue never holds more than two words in the engine |
 
