@@ -148,3 +148,44 @@ On the small block that took setup from -70.7 to +18.2 ps with 20 resizes, 12
 pin swaps and 20 hold buffers, with every unchanged net keeping its wires. It
 has not yet run on the partition. The override rests on the tool's Tcl
 procedure; a version that moves the check into C++ would bypass it silently.
+
+The resizer after the swaps, on the rebuilt partition (trial 4)
+---------------------------------------------------------------
+
+``make part-eco`` at flow commit ``400d6f2`` in a separate build, on 3 cores
+beside the partition's next detailed route, from the database that
+``part-closure-8.rst`` signed off as droute 4 (SIGNOFF OPEN on one net's slew),
+with that run's parasitics::
+
+   eco start slow: setup wns -29.3 ps, tns -366.8 ps, hold wns 8.9 ps, tns 0.0 ps
+   eco start fast: setup wns 182.1 ps, tns 0.0 ps, hold wns 1.9 ps, tns 0.0 ps
+   eco swap round 4, 7 cells swapped slow: setup wns -0.4 ps, tns -0.4 ps, hold wns 8.9 ps, tns 0.0 ps
+   eco swap: 236 cells swapped
+   eco: repair after the swaps
+   [INFO RSZ-0032] Inserted 49 hold buffers.
+   eco round 1 slow: setup wns 6.6 ps, tns 0.0 ps, hold wns 20.2 ps, tns 0.0 ps
+   eco round 1 fast: setup wns 182.1 ps, tns 0.0 ps, hold wns 5.6 ps, tns 0.0 ps
+   eco placed: 52 added, 0 removed, 6 resized, 277 swapped, 1 moved, 66 rewired
+
+With the routing hidden from ``repair_timing``, the resizer ran to its end on
+the partition: one round took 0.943 ns from -0.4 ps after the swaps to +6.6 ps
+at SS, with hold at +5.6 ps at FF, changing 336 cells (0.4% of the instances).
+The changed cells were legalized (655 decaps taken out around 58 of them) and
+the wires of 202 nets removed, 254 nets to route. The ECO route's first pass,
+with 92,516 nets held as special wiring, reached 191 violations at 40% of its
+first iteration and was stopped by the kernel at 12.6 GB, 6 minutes in, when
+the machine ran out of memory beside the partition's detailed route (the round
+ran with the lowest priority for that case). Nothing was written; the count and
+sign-off did not run.
+
+=======================  =============  =============
+Figure                   Start          After round 1
+=======================  =============  =============
+Setup at SS (0.943 ns)   -29.3 ps       +6.6 ps
+Setup TNS                -366.8 ps      0.0 ps
+Hold at FF               +1.9 ps        +5.6 ps
+Cells changed            0              336
+=======================  =============  =============
+
+The figures after the round are the round's own timing against sign-off's
+parasitics of the base, with the changed nets estimated from placement.

@@ -146,10 +146,11 @@ sign-off run of its level. The main ones:
   changes no wire; on the swapped partition of `runs/part-closure-6.rst` that took 0.943 ns from
   -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). The resizer then crashed in the
   global router's callback, because `repair_timing` takes the detailed-routing parasitics when
-  every net is routed; the round now hides the routing from it, which cleared the crash on a
-  small routed block but has not run on the partition. Sizing and buffering after the swaps
-  use the ECO routing, which cannot see corner spacing against held wires. No round has run on
-  a signed-off base.
+  every net is routed; the round now hides the routing from it. On droute 4 of
+  `runs/part-closure-8.rst` (trial 4) the round then reached +6.6 ps at SS and +5.6 ps of hold
+  at FF with 336 cells changed, and its ECO route was stopped for memory beside the partition's
+  detailed route. Sizing and buffering after the swaps use the ECO routing, which cannot see
+  corner spacing against held wires. No round has run on a signed-off base.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
