@@ -114,4 +114,49 @@ database (1,531 s)::
    route: repair round 1, setup wns 6.1 ps, tns 0.0 ps, hold wns 11.7 ps
    route: 53366 fillers taken out for routing
 
-Its detailed route followed on 12 threads.
+Its detailed route followed on 12 threads, with a CI run and ECO trial 4
+(``eco.rst``) beside it on 3 cores, 2 h 51 min in the router (10,525 s for the
+stage)::
+
+   route: 0 violations after detailed routing
+
+=========  ==========  ==========  ==========================
+Iteration  Violations  Time        Peak memory (cumulative)
+=========  ==========  ==========  ==========================
+0          33,139      31.3 min    32.1 GB
+1          5,747       53.9 min    36.6 GB
+2          4,812       47.8 min    36.6 GB
+3          184         28.8 min    36.6 GB
+4          11          5.1 min     36.6 GB
+5          2           2.6 min     36.6 GB
+6          2           0.4 min     36.6 GB
+7          0           1.1 min     36.6 GB
+=========  ==========  ==========  ==========================
+
+The extraction read setup 66.8 ps under the estimate this time, and 412 swaps
+(259 s) met it. Hold at FF stayed positive::
+
+   swap start slow: setup wns -60.7 ps, tns -792.3 ps, hold wns 15.4 ps, tns 0.0 ps
+   swap start fast: setup wns 192.9 ps, tns 0.0 ps, hold wns 0.9 ps, tns 0.0 ps
+   final slow 0.980 ns: setup wns 11.0 ps, tns 0.0 ps, hold wns 15.4 ps, tns 0.0 ps
+   final fast 0.980 ns: setup wns 192.9 ps, tns 0.0 ps, hold wns 1.3 ps, tns 0.0 ps
+   final slow 0.943 ns: setup wns -26.0 ps, tns -376.2 ps
+   final: 209409 cells, LVT 62971, RVT 104436, SLVT 42002 (20.1%)
+
+The final stage's own extraction finds no pin over the slew, capacitance or
+fanout limits (``final_electrical.rpt`` is empty; droute 4's listed 36). The
+project's clock checks pass at both corners (skew 63.9 ps at SS and 42.3 ps at
+FF, insertion 372.9 and 233.1 ps), and the floorplan check fails on
+utilization alone, at 60.63% (52 to 56% allowed), up from 59.99%.
+
+=======================  ==========  ==========
+Figure                   Droute 4    Droute 5
+=======================  ==========  ==========
+Buffers for fanout       0           1,099
+Router's time            2 h 42 min  2 h 51 min
+Setup at SS, own         +7.7 ps     +11.0 ps
+Hold at FF, own          -0.5 ps     +1.3 ps
+Pins over slew, own      36          0
+Utilization              59.99%      60.63%
+SLVT                     20.3%       20.1%
+=======================  ==========  ==========
