@@ -149,6 +149,13 @@ project's clock checks pass at both corners (skew 63.9 ps at SS and 42.3 ps at
 FF, insertion 372.9 and 233.1 ps), and the floorplan check fails on
 utilization alone, at 60.63% (52 to 56% allowed), up from 59.99%.
 
+.. image:: part-closure-8.png
+   :width: 240
+   :alt: droute 5 of the partition after detailed routing
+
+*Droute 5 of the partition: the four banks along the east and west edges of the
+lower part, the state slots, update and drain under the north port band.*
+
 =======================  ==========  ==========
 Figure                   Droute 4    Droute 5
 =======================  ==========  ==========
