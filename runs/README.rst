@@ -76,6 +76,7 @@ groute 5           attn_part    global route      +10.4     0         +8.0      
 droute 4           attn_part    detailed route    +7.7      0         +0.6       0           0        n/a         part-closure-8.rst
 groute 6           attn_part    global route      +6.1      0         +11.7      0           not run  n/a         part-closure-8.rst
 groute 24          attn_engine  global route      -100.7    -505.4    -16.7      0           not run  n/a         top-closure-8.rst
+droute 5           attn_part    detailed route    +11.0     0         +3.1       0           0        n/a         part-closure-8.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -120,8 +121,8 @@ Reroute 2 gives its global phase's estimate: its detailed route was ended by a m
 restart after about four hours, at 2 violations, with no database written. Groute 22
 and 23 of the top ran on views of the rebuilt partition's clock-tree database and groute 24
 on views of its droute 4; their hold is the worse of the two corners. Groute 5 and 6 of the partition start from the same
-clock tree of a clean rebuild; droute 4 is groute 5 routed once, with sign-off's slack after
-the swap stage.
+clock tree of a clean rebuild; droute 4 and 5 are groute 5 and 6 routed once, with sign-off's slack
+after the swap stage.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares

@@ -167,3 +167,30 @@ Pins over slew, own      36          0
 Utilization              59.99%      60.63%
 SLVT                     20.3%       20.1%
 =======================  ==========  ==========
+
+Sign-off of droute 5
+--------------------
+
+The first run on droute 5 failed electrical only on its pending row, since no
+pin was over a limit any more; it was stopped, the row removed (commit
+``b0629f3``), and ``signoff run signoff/attn_part.toml -j 10 --record`` ran
+again (1,414 s)::
+
+   PASS  electrical   13 of 13 items passed, 206 s
+   PASS  slack        36 of 36 items passed, 210 s
+   PASS  ir           2 of 2 items passed, 1414 s
+   SIGNOFF PASS attn_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +11.0 ps at SS and hold +3.1 ps, IR drop 0.348% (0.5% allowed), clock
+skew 58.9 ps and insertion 311.2 ps at SS, port-register skew 37.0 ps, power
+66.6 mW; the figures are in ``signoff.csv``.
+
+What failed or went unchecked
+-----------------------------
+
+The project's floorplan check fails on utilization (60.63%, 52 to 56%
+allowed). The scan shift and four-state simulations of the netlist did not run
+on droute 5, and the top has not run on its views. The estimate read setup
+41.1 ps (droute 4) and 66.8 ps (droute 5) above the extraction, against 8.9 ps
+in ``part-closure-6.rst``; the swap stage made up the difference both times,
+but the cause was not looked for.

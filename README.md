@@ -23,15 +23,14 @@ The design is not signed off. The last whole sign-off run of the top (`runs/sign
 flow commit `4d9cd08`, RTL of `03e8ce8`) ended in SIGNOFF FAIL.
 
 The partition now routes in detail once: its global-route stage repairs the clock-tree netlist
-on the estimate, and the detailed route runs to the router's end on 12 threads
-(`runs/part-closure-7.rst`). Rebuilt that way from an empty build folder (flow at `1532e11`,
-`runs/part-closure-8.rst`), it routed to 0 violations in 2 h 42 min, and its sign-off run
-(flow commit `668f465`, figures in `runs/signoff.csv`) ended in SIGNOFF OPEN: 26 checks pass,
-among them routing, DRC, LVS, IR (partition share), setup (+7.7 ps at SS) and hold (+0.6 ps),
-clocks, equivalence, gate-level simulation and mutants. Electrical stays open on 36 pins at SS
-(worst 346.7 ps against 320 ps), every one a load of one net of 66 loads behind an SLVT BUFx10.
-The global-route stage now splits nets of more than 32 loads and repairs hold with 12 ps; that
-run is the next one (`runs/part-closure-8.rst`, second global route).
+on the estimate, splitting every net of more than 32 loads, and the detailed route runs to the
+router's end on 12 threads (`runs/part-closure-7.rst`, `runs/part-closure-8.rst`). Rebuilt that
+way from an empty build folder, droute 5 (flow at `8d7b1a1`) routed to 0 violations in 2 h 51 min,
+and its sign-off run (`signoff run signoff/attn_part.toml --record`, flow commit `b0629f3`,
+figures in `runs/signoff.csv`) ended in SIGNOFF PASS: routing, DRC, LVS, IR (partition share),
+setup (+11.0 ps at SS) and hold (+3.1 ps), slew and capacitance, clocks, equivalence,
+gate-level simulation and mutants pass. The project's own floorplan check still fails on the
+partition's utilization (60.63%, at most 56%).
 
 The top has not been routed since the earlier partition flow. On the routed groute 17 (flow
 commit `45548e5`, `runs/top-closure-7.rst`) a sign-off run that was stopped for memory passed
@@ -61,25 +60,25 @@ not scale with the lanes.
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` at `2b16922` |
-| Core clock 0.980 ns, setup at SS with 5% OCV, partition | +7.7 ps, passes (part-closure-8, droute 4 after swaps) | partition sign-off |
-| Hold at SS and FF, partition | passes, +0.6 ps at FF (part-closure-8) | partition sign-off |
+| Core clock 0.980 ns, setup at SS with 5% OCV, partition | +11.0 ps, passes (part-closure-8, droute 5 after swaps) | partition sign-off |
+| Hold at SS and FF, partition | passes, +3.1 ps (part-closure-8, droute 5) | partition sign-off |
 | Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -15.9 ps at global route (groute 21) | top sign-off; `make top-groute`, `make top-swap` |
 | Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +8.1 ps at FF at global route (groute 21) | as above |
 | Flat timing across the hierarchy (both netlists, every SPEF) | routed groute 17 with the partition of part-closure-6: func setup -109.9 ps slow (a scan input), hold -27.2 ps fast; shift hold -7.6 ps fast, setup met (top-closure-7) | `make flat-timing` |
-| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.349% worst rail, passes (part-closure-8); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
-| Partition utilization 53% | 59.99% on droute 4 of part-closure-8, with clock-gate clones and hold buffers (at most 56%) | `make part-check`, `make check-part` |
+| Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-8, droute 5); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
+| Partition utilization 53% | 60.63% on droute 5 of part-closure-8, with clock-gate clones, hold buffers and the fanout repair's buffers (at most 56%) | `make part-check`, `make check-part` |
 | Outline 1.6:1, long side north; die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | `make check-top` |
 | Channels between partitions at most 12 um | 10.152 um | `make check-top` |
-| SLVT at most 32% of cells | partition 20.3% of cells in its final stage (part-closure-8), top 20.8% placed (top-closure-6) | final stage, top placement |
+| SLVT at most 32% of cells | partition 20.1% of cells in its final stage (part-closure-8, droute 5), top 20.8% placed (top-closure-6) | final stage, top placement |
 | Size at most 160,000 cells (partition) and 84,000 (top) | partition 77,130 and top passes, buffers and ties aside (signoff-1) | sign-off `size` |
-| Detailed routing without violations | partition: 0 after six iterations, 2 h 42 min on 12 threads, peak 36.3 GB, and sign-off's routing check passes (part-closure-8); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-route`, sign-off `routing` |
-| DRC and LVS clean | partition passes both on droute 4 (part-closure-8); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
-| Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on droute 4's netlist (part-closure-8) | sign-off `bench`, `gatesim` |
+| Detailed routing without violations | partition: 0 after eight iterations, 2 h 51 min on 12 threads, peak 36.6 GB, and sign-off's routing check passes (part-closure-8, droute 5); top: 4,968 after the second iteration on the older floorplan, 3,482 after the second on the new one (top-closure-5) | `make part-route`, sign-off `routing` |
+| DRC and LVS clean | partition passes both on droute 5 (part-closure-8); top LVS passes on the routed groute 17, its DRC not run (top-closure-7) | sign-off `drc`, `lvs` |
+| Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on droute 5's netlist (part-closure-8) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20 (`2b16922`), partition 28 of 30 and 18 of 20 (part-closure-1) | sign-off `mutants` |
 | Scan shift through every chain | passes on the routed netlists of both levels (signoff-1) | `make scan-shift` |
 | No control output unknown after reset (four-state) | passes on the RTL (`2b16922`) and on the routed netlists (signoff-1) | `make fourstate` |
-| 1.06 GHz (0.943 ns) by timing ECO | droute 4 of the partition reads -29.3 ps at SS in its final stage (part-closure-8); on the second repaired database, threshold swaps alone took -89.9 to -28.1 ps (`runs/eco.rst`); no round finished | `make part-eco` |
+| 1.06 GHz (0.943 ns) by timing ECO | droute 5 of the partition reads -26.0 ps at SS in its final stage (part-closure-8); on the second repaired database, threshold swaps alone took -89.9 to -28.1 ps (`runs/eco.rst`); no round finished | `make part-eco` |
 
 ## What is open
 
@@ -106,11 +105,11 @@ sign-off run of its level. The main ones:
   only the port, and after global route setup misses by 108.0 ps and hold by 66.4 ps
   (`runs/top-closure-2.rst`). The trunk is now shared up to a tap at the row's centre
   (`runs/top-closure-3.rst`) and balanced at global route (`runs/top-closure-4.rst`).
-- Partition slew (`runs/part-closure-8.rst`). Sign-off of droute 4 found 36 pins over the slew
-  limit at SS (worst 346.7 ps against 320 ps) and 39 at FF, all loads of one net of 66 loads
-  that the global route's estimate read under the limit with its 20% margin. Earlier builds
-  missed on nets of 39 and 52 loads in the same way. The global-route stage now splits every
-  net of more than 32 loads (1,099 buffers in 620 nets); its route is the next run.
+- Partition slew (`runs/part-closure-8.rst`). Droute 4 missed the slew limit on the 66 loads of
+  one net that the estimate read under it, as earlier builds had on nets of 39 and 52 loads. The
+  global-route stage now splits every net of more than 32 loads (1,099 buffers in 620 nets), and
+  droute 5 passes sign-off's electrical check. The buffers raised utilization from 59.99% to
+  60.63%.
 - Top clock latency. With the partitions balanced at global route (`runs/top-closure-4.rst`),
   the top's registers are clocked about 700 ps after the port at FF and 1,077 ps at SS. With 5%
   OCV early on one side and late on the other, an input port's hold check opens by about 90 ps
