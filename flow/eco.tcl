@@ -3,8 +3,12 @@
 # Read sign-off's parasitics of the start database
 # A sign-off run lists a digest of every file that it read in report.json beside its
 # parasitics folder, so the parasitics are taken only from a run on this very database.
-# Sign-off writes | as the SPEF divider where flat names hold a slash, and the reader is
-# switched to it for the file.
+# Sign-off writes | as the SPEF divider where flat names hold a slash, but it spells every
+# slash bare, both those that part the hierarchy and those that are part of a name: the clock
+# tree's buffers and nets are named after the gated clock nets and hold a slash of their own
+# (stored as \/). Read as they stand, neither the buffers nor their nets were found, and
+# 4,162 drivers of the partition's clock tree went unannotated, timed without their wires. So
+# a copy in the round's folder takes / as the divider, with each such name's slash escaped.
 proc eco_read_parasitics {start_db folder corners} {
   set report [file dirname $folder]/report.json
   if {![file readable $report]} {
@@ -17,6 +21,7 @@ proc eco_read_parasitics {start_db folder corners} {
   if {[string first $digest $text] < 0} {
     error "eco: the sign-off run in [file dirname $report] did not read $start_db"
   }
+  set escaped [eco_escaped_names]
   foreach corner $corners {
     set spef $folder/[dict get {slow SS typical TT fast FF} $corner].spef
     if {![file readable $spef]} {
@@ -26,12 +31,66 @@ proc eco_read_parasitics {start_db folder corners} {
     if {[llength $corners] > 1} {
       set corner_option [list -corner $corner]
     }
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    if {[lindex [exec grep -m1 {^\*DIVIDER} $spef] 1] ne "/"} {
+      set spef [eco_escape_spef $spef $::env(ECO_BUILD)/signoff_[file tail $spef] $escaped]
+    }
     read_spef {*}$corner_option $spef
-    sta::set_path_divider /
     puts "eco: $corner corner parasitics from $spef"
   }
   report_parasitic_annotation
+}
+
+# Names of instances and nets that hold a slash as part of the name
+# The database spells them with the slash and the brackets escaped and the dots bare; a
+# |-divided SPEF spells them with the slash bare and the dots escaped. Returns a dict from
+# the SPEF's spelling to the one that the reader matches, with the slash escaped.
+proc eco_escaped_names {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] < 0} {
+      continue
+    }
+    set spelled [string map {. "\\."} $name]
+    dict set names [string map {"\\/" /} $spelled] $spelled
+  }
+  return $names
+}
+
+# Copy a SPEF with / as its divider and those names respelled in its name map, and return
+# the copy's path. The divider that the file declares must appear nowhere else.
+proc eco_escape_spef {spef copy escaped} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  set uses [exec grep -c -F --regexp=$divider $spef]
+  if {$uses != 1} {
+    error "eco: $spef uses its divider $divider in [expr {$uses - 1}] lines besides *DIVIDER"
+  }
+  set in [open $spef]
+  set out [open $copy w]
+  set in_map 0
+  set changed 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*DIVIDER *} $line]} {
+      set line "*DIVIDER /"
+    } elseif {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+ )(.*)$} $line -> index name]} {
+      if {[dict exists $escaped $name]} {
+        set line $index[dict get $escaped $name]
+        incr changed
+      }
+    } elseif {$in_map && $line ne ""} {
+      puts $out $line
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  puts "eco: $changed of [dict size $escaped] names with a slash of their own respelled in $copy"
+  return $copy
 }
 
 # Report setup and hold at every corner
