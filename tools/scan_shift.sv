@@ -28,6 +28,17 @@ module scan_shift_tb;
   logic seen [CHAINS][SHIFTS+1];
   int errors = 0;
 
+  // Bits that differ from scan_in
+  function automatic int differences(int chain, int length, bit invert);
+    int count = 0;
+    for (int shift = length; shift <= SHIFTS; shift++) begin
+      if (seen[chain][shift] !== (sent[chain][shift - length + 1] ^ invert)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Both clocks at the shift rate, in phase
   always begin
     #(PERIOD_NS / 2.0);
@@ -79,6 +90,10 @@ module scan_shift_tb;
     int compared;
     int wrong;
     bit found;
+    bit matched;
+    int places;
+    int candidate;
+    int candidate_wrong;
     for (int chain = 0; chain < CHAINS; chain++) begin
       random_state[chain] = 32'h1 + chain * 32'h9E3779B1;
     end
@@ -106,20 +121,32 @@ module scan_shift_tb;
     end
 
     // Find the marker on each output and compare the whole stream at that distance
+    // Keep the marker place whose stream differs least, not the first one. The chain unloads its
+    // own contents first, and its inverting flops turn any run of equal bits there into the
+    // alternating lead-in, so a false marker can come before the real one.
     for (int chain = 0; chain < CHAINS; chain++) begin
       found = 1'b0;
-      for (int shift = 2 * MARKER_BITS; shift <= SHIFTS && !found; shift++) begin
-        for (int polarity = 0; polarity < 2 && !found; polarity++) begin
-          found = 1'b1;
+      places = 0;
+      wrong = 0;
+      for (int shift = ALTERNATING + MARKER_BITS; shift <= SHIFTS; shift++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          matched = 1'b1;
           for (int bit_index = 0; bit_index < 2 * MARKER_BITS; bit_index++) begin
             position = shift - 2 * MARKER_BITS + 1 + bit_index;
             if (seen[chain][position] !== (sent[chain][ALTERNATING - MARKER_BITS + 1 + bit_index] ^ polarity[0])) begin
-              found = 1'b0;
+              matched = 1'b0;
             end
           end
-          if (found) begin
-            length = shift - (ALTERNATING + MARKER_BITS) + 1;
-            invert = polarity[0];
+          if (matched) begin
+            places++;
+            candidate = shift - (ALTERNATING + MARKER_BITS) + 1;
+            candidate_wrong = differences(chain, candidate, polarity[0]);
+            if (!found || candidate_wrong < wrong) begin
+              found = 1'b1;
+              length = candidate;
+              invert = polarity[0];
+              wrong = candidate_wrong;
+            end
           end
         end
       end
@@ -129,14 +156,11 @@ module scan_shift_tb;
         errors++;
         continue;
       end
-      compared = 0;
-      wrong = 0;
-      for (int shift = length; shift <= SHIFTS; shift++) begin
-        compared++;
-        if (seen[chain][shift] !== (sent[chain][shift - length + 1] ^ invert)) begin
-          wrong++;
-        end
+      if (places > 1) begin
+        $display("scan: chain %0d: marker pattern seen at %0d places, keeping the one after %0d shifts", chain,
+                 places, length);
       end
+      compared = SHIFTS - length + 1;
       $display("scan: chain %0d: %0d flops traced, marker after %0d shifts, %0s, %0d bits compared, %0d differ",
                chain, EXPECTED_LENGTHS[32*chain +: 32], length, invert ? "inverted" : "straight", compared, wrong);
       if (length != EXPECTED_LENGTHS[32*chain +: 32]) begin
