@@ -21,9 +21,25 @@ PART_ECO_OUTPUTS = $(addprefix $(PART_ECO_BUILD)/final.,odb def v spef sdc)
 TOP_ECO_OUTPUTS = $(addprefix $(TOP_ECO_BUILD)/final.,odb def v spef sdc)
 TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/attn_part,.lef _slow.lib _typical.lib _fast.lib)
 
-.PHONY: part-eco top-eco top-eco-views signoff-eco signoff-part-eco signoff-top-eco handoff-eco eco-count-selftest
+.PHONY: part-eco part-eco2 top-eco top-eco-views signoff-eco signoff-part-eco signoff-top-eco handoff-eco eco-count-selftest
 
 part-eco: $(PART_ECO_BUILD)/final.gds
+
+# Round 2 starts from round 1's database, with the parasitics of round 1's sign-off run
+# The script is round 1's: threshold swaps first, and the resizer and an ECO route only if
+# the swaps leave a miss. Round 1's ECO route drew one changed net 50 ps long at SS, past the
+# placement estimate on which the round had judged it (runs/eco.rst).
+# A round that sign-off leaves open still gives its parasitics, so only a run without them fails.
+PART_ECO1_SIGNOFF := build/signoff/part-eco1
+$(PART_ECO1_SIGNOFF)/report.json $(PART_ECO1_SIGNOFF)/parasitics/SS.spef $(PART_ECO1_SIGNOFF)/parasitics/FF.spef &: \
+    build/part-eco1/final.gds
+	$(MAKE) --no-print-directory signoff-part-eco PART_ECO_BUILD=build/part-eco1 \
+	  || test -f $(PART_ECO1_SIGNOFF)/parasitics/FF.spef
+
+part-eco2: $(PART_ECO1_SIGNOFF)/report.json
+	$(MAKE) --no-print-directory part-eco PART_ECO_BUILD=build/part-eco2 PART_ECO_START=build/part-eco1/final.odb \
+	  PART_ECO_PARASITICS=$(PART_ECO1_SIGNOFF)/parasitics
+
 top-eco-views: $(TOP_ECO_VIEWS)/attn_part.lef
 top-eco: $(TOP_ECO_BUILD)/final.gds
 
@@ -108,7 +124,23 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.def $(PART_ECO_BUILD)/final.g
 # The partition goes first, because the top's levels check needs its passing run on the same GDS.
 # Both run even after a failure.
 signoff-part-eco: $(PART_ECO_BUILD)/final.gds
-	$(SIGNOFF) run signoff/attn_part_eco.toml -j $(SIGNOFF_JOBS) -D build=$(PART_ECO_BUILD) --out build/signoff/attn_part_eco
+
+# Round 2 starts from round 1's database, with the parasitics of round 1's sign-off run
+# The script is round 1's: threshold swaps first, and the resizer and an ECO route only if
+# the swaps leave a miss. Round 1's ECO route drew one changed net 50 ps long at SS, past the
+# placement estimate on which the round had judged it (runs/eco.rst).
+# A round that sign-off leaves open still gives its parasitics, so only a run without them fails.
+PART_ECO1_SIGNOFF := build/signoff/part-eco1
+$(PART_ECO1_SIGNOFF)/report.json $(PART_ECO1_SIGNOFF)/parasitics/SS.spef $(PART_ECO1_SIGNOFF)/parasitics/FF.spef &: \
+    build/part-eco1/final.gds
+	$(MAKE) --no-print-directory signoff-part-eco PART_ECO_BUILD=build/part-eco1 \
+	  || test -f $(PART_ECO1_SIGNOFF)/parasitics/FF.spef
+
+part-eco2: $(PART_ECO1_SIGNOFF)/report.json
+	$(MAKE) --no-print-directory part-eco PART_ECO_BUILD=build/part-eco2 PART_ECO_START=build/part-eco1/final.odb \
+	  PART_ECO_PARASITICS=$(PART_ECO1_SIGNOFF)/parasitics
+	$(SIGNOFF) run signoff/attn_part_eco.toml -j $(SIGNOFF_JOBS) -D build=$(PART_ECO_BUILD) \
+	  --out build/signoff/$(notdir $(PART_ECO_BUILD))
 
 signoff-top-eco: $(TOP_ECO_BUILD)/final.gds
 	$(SIGNOFF) run signoff/attn_engine_eco.toml -j $(SIGNOFF_JOBS) -D build=$(TOP_ECO_BUILD) \
