@@ -11,6 +11,7 @@ PART_ECO_BUILD ?= build/part-eco1
 PART_ECO_START ?= build/part/final.odb
 PART_ECO_BASE ?= build/part/final.odb
 PART_ECO_PARASITICS ?= build/signoff/attn_part/parasitics
+PART_ECO_EDITS ?= all
 TOP_ECO_BUILD ?= build/top-eco1
 TOP_ECO_START ?= build/top/final.odb
 TOP_ECO_BASE ?= build/top/final.odb
@@ -44,7 +45,11 @@ top-eco-views: $(TOP_ECO_VIEWS)/attn_part.lef
 top-eco: $(TOP_ECO_BUILD)/final.gds
 
 # Stamp the inputs by content
-$(PART_ECO_BUILD)/stamps/eco: $(PART_ECO_START) $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef \
+$(PART_ECO_BUILD)/edits.txt: part-force
+	@mkdir -p $(dir $@)
+	@echo $(PART_ECO_EDITS) | cmp -s - $@ || echo $(PART_ECO_EDITS) > $@
+
+$(PART_ECO_BUILD)/stamps/eco: $(PART_ECO_BUILD)/edits.txt $(PART_ECO_START) $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef \
     $(dir $(PART_ECO_PARASITICS))report.json constraints/attn_part.sdc flow/part/session.tcl flow/part/eco_1.tcl \
     flow/common/vt_swap.tcl flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py tools/eco_count.tcl part-force
 	$(part_stamp)
@@ -65,8 +70,8 @@ $(TOP_ECO_BUILD)/stamps/eco: $(TOP_ECO_START) $(TOP_ECO_PARASITICS)/SS.spef $(TO
 $(PART_ECO_OUTPUTS) &: $(PART_ECO_BUILD)/stamps/eco
 	@mkdir -p $(PART_ECO_BUILD)/logs
 	rm -f $(PART_ECO_OUTPUTS) $(PART_ECO_BUILD)/eco_*.def $(PART_ECO_BUILD)/eco_*.tcl $(PART_ECO_BUILD)/eco_*.txt
-	$(PART_CORNERS_ENV) ECO_PHASE=edit CORE_PERIOD=$(ECO_PERIOD) ECO_BUILD=$(PART_ECO_BUILD) ECO_START=$(PART_ECO_START) \
-	  ECO_PARASITICS=$(PART_ECO_PARASITICS) /usr/bin/time -f "eco_1 edit: %e s, %M kB" -o $(PART_ECO_BUILD)/logs/eco_1.time \
+	$(PART_CORNERS_ENV) ECO_PHASE=edit ECO_EDITS=$(PART_ECO_EDITS) CORE_PERIOD=$(ECO_PERIOD) ECO_BUILD=$(PART_ECO_BUILD) \
+	  ECO_START=$(PART_ECO_START) ECO_PARASITICS=$(PART_ECO_PARASITICS) /usr/bin/time -f "eco_1 edit: %e s, %M kB" -o $(PART_ECO_BUILD)/logs/eco_1.time \
 	  $(ECO_OPENROAD) -log $(PART_ECO_BUILD)/logs/eco_1.log flow/part/eco_1.tcl
 	if [ "$$(cat $(PART_ECO_BUILD)/eco_unrouted.txt)" -gt 0 ]; then \
 	  flow/eco_route.sh $(PART_ECO_BUILD)/eco_patched.def $(PART_ECO_BUILD)/eco_spliced.def $(PART_ECO_BUILD)/eco 6 $(PART_LEF_FILES); \
@@ -124,21 +129,6 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.def $(PART_ECO_BUILD)/final.g
 # The partition goes first, because the top's levels check needs its passing run on the same GDS.
 # Both run even after a failure.
 signoff-part-eco: $(PART_ECO_BUILD)/final.gds
-
-# Round 2 starts from round 1's database, with the parasitics of round 1's sign-off run
-# The script is round 1's: threshold swaps first, and the resizer and an ECO route only if
-# the swaps leave a miss. Round 1's ECO route drew one changed net 50 ps long at SS, past the
-# placement estimate on which the round had judged it (runs/eco.rst).
-# A round that sign-off leaves open still gives its parasitics, so only a run without them fails.
-PART_ECO1_SIGNOFF := build/signoff/part-eco1
-$(PART_ECO1_SIGNOFF)/report.json $(PART_ECO1_SIGNOFF)/parasitics/SS.spef $(PART_ECO1_SIGNOFF)/parasitics/FF.spef &: \
-    build/part-eco1/final.gds
-	$(MAKE) --no-print-directory signoff-part-eco PART_ECO_BUILD=build/part-eco1 \
-	  || test -f $(PART_ECO1_SIGNOFF)/parasitics/FF.spef
-
-part-eco2: $(PART_ECO1_SIGNOFF)/report.json
-	$(MAKE) --no-print-directory part-eco PART_ECO_BUILD=build/part-eco2 PART_ECO_START=build/part-eco1/final.odb \
-	  PART_ECO_PARASITICS=$(PART_ECO1_SIGNOFF)/parasitics
 	$(SIGNOFF) run signoff/attn_part_eco.toml -j $(SIGNOFF_JOBS) -D build=$(PART_ECO_BUILD) \
 	  --out build/signoff/$(notdir $(PART_ECO_BUILD))
 

@@ -2,8 +2,10 @@ ECO rounds at 0.943 ns
 ======================
 
 The rounds of the 0.943 ns revision start from the routed base database of each
-level. No base is signed off yet, so no round below is a revision. Each entry is
-a trial that tests the round's script on the latest routed database.
+level. The partition's base is droute 5 of ``part-closure-8.rst``, which passed
+sign-off at 0.980 ns; the top has no signed-off base yet. Trials 1 to 4 tested
+the round's script on earlier routed databases of the partition, and round 1
+below is the first on the signed-off base.
 
 Trial 1, partition
 ------------------
@@ -189,3 +191,62 @@ Cells changed            0              336
 
 The figures after the round are the round's own timing against sign-off's
 parasitics of the base, with the changed nets estimated from placement.
+
+Round 1 of the partition, on the signed-off base
+------------------------------------------------
+
+``make part-eco`` at flow commit ``27dcfc8`` from droute 5 (``build/part/final.odb``)
+with the parasitics of its sign-off run. The first attempt read sign-off's SPEF as
+before and reported::
+
+   Found 4162 unannotated drivers.
+   Found 1080 partially unannotated drivers.
+
+Every earlier trial had read the same way. Sign-off writes its SPEF with ``|`` as
+the divider and spells every slash bare, both the hierarchy's and those inside the
+names that the tree builder gave its buffers and nets after the gated clock nets
+(``clkbuf_0_u_banks\/entry_clock\[5\]_clone15`` in the database). The reader found
+neither, so the clock tree behind every gated clock was timed without its wires. The
+round now reads a copy with ``/`` as the divider and those 6,480 names escaped (commit
+``27dcfc8``); only the 921 dummy clock loads, which have no output net, and the
+unread ``test_mode`` stay unannotated. The start then read -26.0 ps at SS, the
+figure that the base's own final stage reads at 0.943 ns.
+
+The round swapped 398 cells, then the resizer added 21 cells, resized 8 and moved 3,
+and the ECO route took the 154 changed nets to 0 violations::
+
+   eco start slow: setup wns -26.0 ps, tns -372.3 ps, hold wns 15.4 ps, tns 0.0 ps
+   eco swap round 8, 0 cells swapped slow: setup wns -1.4 ps, tns -1.4 ps, hold wns 15.4 ps, tns 0.0 ps
+   eco repaired slow: setup wns 5.5 ps, tns 0.0 ps, hold wns 19.7 ps, tns 0.0 ps
+   eco placed: 21 added, 0 removed, 8 resized, 491 swapped, 3 moved, 35 rewired
+   eco final slow: setup wns -12.2 ps, tns -40.4 ps, hold wns 19.4 ps, tns 0.0 ps
+   eco_count: 520 instances changed, 0.55% of the base's 94753 (at most 5%)
+
+Sign-off (``signoff run signoff/attn_part_eco.toml -D build=build/part-eco1 --record``)
+ended in SIGNOFF FAIL, with 24 checks passing (equivalence, frozen, LVS, electrical,
+clocks, bench and gate-level simulation among them)::
+
+   FAIL  slack        fail setup/func/SS: -0.012187 ns (at least 0), u_update/operand_element[0][7]$_DFF_P_/QN
+                      to u_update/chunk_low[0][29]$_DFF_P_/D; 7 of 21559 endpoints miss, by 0.04036 ns in all
+   FAIL  routing      fail rules/Corner_Spacing/M2: 5 ... fail rules/Corner_Spacing/M3: 20
+   FAIL  drc          fail rule/M2.S.6: 2 ... fail rule/M3.S.6: 6 ('Min. corner-to-corner spacing')
+   FAIL  power        fail period/clk: the workload test=workload,seed=1 runs clk at 0.98 ns, and the
+                      mode func signs it off at 0.943 ns
+
+The setup miss is one net that the round judged on its placement estimate. The
+resizer put ``u_update/rebuffer17624`` on the output of ``place11691`` (BUFx12f), and
+the ECO route drew that net with 49.8 ps of wire delay and 149.7 ps of slew at SS.
+The corner-spacing misses are the ones that ``part-closure-5.rst`` found: the ECO
+route holds every other net as special wiring, and the router checks no corner
+spacing against special wiring. The power check needs the workload at the revision's
+period, which the configuration now passes to the bench (``+period_ns=0.943``).
+
+=======================  ===============  ==============================
+Figure                   Base (droute 5)  Round 1
+=======================  ===============  ==============================
+Setup at SS (0.943 ns)   -26.0 ps         -12.2 ps
+Setup TNS                -372.3 ps        -40.4 ps
+Hold at FF               +3.1 ps          +4.2 ps
+Cells changed            0                520 (0.55%)
+Routing and DRC          pass             25 and 8 corner-spacing misses
+=======================  ===============  ==============================

@@ -156,6 +156,7 @@ reason = "read data held in the core until the request falls; reg_rdata takes it
 # point lies on the M9 strap of its own net under the bump, 1.2 um east (VDD) or west (VSS)
 # of the bump's center.
 [power]
+workload = "+test=workload +seed=1 +period_ns=0.943"
 sources.VDD = [
   ["M9", 16.6, 12.1], ["M9", 96.6, 12.1], ["M9", 176.6, 12.1], ["M9", 256.6, 12.1],
   ["M9", 336.6, 12.1], ["M9", 416.6, 12.1], ["M9", 496.6, 12.1], ["M9", 56.6, 52.1],

@@ -68,6 +68,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
 
+# Workload at the revision clock
+# The workload run's bench clock is given the revision's period, so that power and IR drop are
+# those of 1.06 GHz.
+[power]
+workload = "+test=workload +seed=1 +period_ns=0.943"
+
 # Revision clock
 [[goal]]
 figure = "period_ns"

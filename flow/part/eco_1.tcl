@@ -114,8 +114,19 @@ set setup_margin 5
 set hold_margin 6
 set reannotate [list eco_read_parasitics $start_db $::env(ECO_PARASITICS) $corners]
 vt_swap_paths $block slow $setup_margin $hold_margin $slvt_cap $reannotate "eco swap" $corners 10
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
+  > $report_dir/eco_swapped_paths_slow.rpt
 set repair_needed [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+# Stop at the swaps in a swaps-only round
+# The ECO route holds every other net as special wiring, against which the router checks no
+# corner spacing, and round 1's route left 25 such violations on M2 and M3 (runs/eco.rst).
+# A round with ECO_EDITS=swaps changes no wire.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) eq "swaps"} {
+  set repair_needed 0
+}
 puts "eco: [expr {$repair_needed ? {repair after the swaps} : {swaps alone}}]"
 
 # Hide the routing from repair_timing
