@@ -70,21 +70,32 @@ signoff:
 	echo "signoff: every level and check passed"
 
 # Hand-off views
-# GDS, abstract LEF, Liberty for three corners, netlists, SPEF and SDC of both levels.
+# GDS, abstract LEF, Liberty for three corners, netlists, SPEF and SDC of both levels. The kit
+# has one set of extraction rules, so one SPEF serves every corner. Each mode's SDC is written
+# from the source constraints with that mode's case analysis settled.
 HANDOFF := build/handoff
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
+# Write both modes' SDC: level, database, SPEF, output stem, extra environment
+define handoff_sdc
+	for mode in func shift; do \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_SDC=$(4)_$$mode.sdc $(5) \
+	    $(HANDOFF_OPENROAD) -log $(4)_$$mode.log flow/handoff_sdc.tcl || exit 1; \
+	done
+endef
 
 handoff: build/part/final.gds build/top/final.gds
 	@mkdir -p $(HANDOFF)
 	cp build/part/final.gds $(HANDOFF)/attn_part.gds
 	cp build/part/final.v $(HANDOFF)/attn_part.v
 	cp build/part/final.spef $(HANDOFF)/attn_part.spef
-	cp build/part/final.sdc $(HANDOFF)/attn_part.sdc
+	$(call handoff_sdc,attn_part,build/part/final.odb,build/part/final.spef,$(HANDOFF)/attn_part)
 	cp build/top/views/attn_part.lef build/top/views/attn_part_slow.lib build/top/views/attn_part_typical.lib \
 	  build/top/views/attn_part_fast.lib $(HANDOFF)/
 	cp build/top/final.gds $(HANDOFF)/attn_engine.gds
 	cp build/top/final.v $(HANDOFF)/attn_engine.v
-	cp $(firstword $(wildcard build/top/final.spef build/top/final_slow.spef)) $(HANDOFF)/attn_engine.spef
-	cp build/top/final.sdc $(HANDOFF)/attn_engine.sdc
+	cp build/top/final.spef $(HANDOFF)/attn_engine.spef
+	$(call handoff_sdc,attn_engine,build/top/final.odb,build/top/final.spef,$(HANDOFF)/attn_engine,TOP_VIEWS=build/top/views)
 	ls -l $(HANDOFF)
 
 include flow/part/part.mk

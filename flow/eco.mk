@@ -153,12 +153,12 @@ handoff-eco: $(PART_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.gds
 	cp $(PART_ECO_BUILD)/final.gds $(HANDOFF_ECO)/attn_part.gds
 	cp $(PART_ECO_BUILD)/final.v $(HANDOFF_ECO)/attn_part.v
 	cp $(PART_ECO_BUILD)/final.spef $(HANDOFF_ECO)/attn_part.spef
-	cp $(PART_ECO_BUILD)/final.sdc $(HANDOFF_ECO)/attn_part.sdc
+	$(call handoff_sdc,attn_part,$(PART_ECO_BUILD)/final.odb,$(PART_ECO_BUILD)/final.spef,$(HANDOFF_ECO)/attn_part,CORE_PERIOD=$(ECO_PERIOD))
 	cp $(TOP_ECO_VIEW_FILES) $(HANDOFF_ECO)/
 	cp $(TOP_ECO_BUILD)/final.gds $(HANDOFF_ECO)/attn_engine.gds
 	cp $(TOP_ECO_BUILD)/final.v $(HANDOFF_ECO)/attn_engine.v
 	cp $(TOP_ECO_BUILD)/final.spef $(HANDOFF_ECO)/attn_engine.spef
-	cp $(TOP_ECO_BUILD)/final.sdc $(HANDOFF_ECO)/attn_engine.sdc
+	$(call handoff_sdc,attn_engine,$(TOP_ECO_BUILD)/final.odb,$(TOP_ECO_BUILD)/final.spef,$(HANDOFF_ECO)/attn_engine,TOP_VIEWS=$(TOP_ECO_VIEWS) CORE_PERIOD=$(ECO_PERIOD))
 	ls -l $(HANDOFF_ECO)
 
 # Show that the count fails on an over-changed database

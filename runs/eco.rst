@@ -250,3 +250,32 @@ Hold at FF               +3.1 ps          +4.2 ps
 Cells changed            0                520 (0.55%)
 Routing and DRC          pass             25 and 8 corner-spacing misses
 =======================  ===============  ==============================
+
+Round 1 again, swaps only
+-------------------------
+
+A round that changes no wire cannot draw a net past its estimate, and needs no ECO
+route. ``make part-eco PART_ECO_BUILD=build/part-eco1s PART_ECO_EDITS=swaps`` at flow
+commit ``24a15b7`` stops the round after its threshold swaps. The swaps stopped at
+-1.4 ps again, on ``u_update/operand_element[0][0]`` to ``chunk_high[0][34]``, with
+every data cell of the path SLVT and the capture register ``SDFHx1_ASAP7_75t_L``
+(23.5 ps of setup time). The swaps take only the cells that drive a path, so the
+round now also swaps the capture registers of the paths still failing, where their
+inputs keep the hold margin and the paths they launch meet hold::
+
+   eco swap round 8, 0 cells swapped slow: setup wns -1.4 ps, tns -1.4 ps, hold wns 15.4 ps, tns 0.0 ps
+   eco: 1 capture registers swapped, 0 taken back for hold
+   eco capture swaps slow: setup wns 1.3 ps, tns 0.0 ps, hold wns 15.4 ps, tns 0.0 ps
+   eco capture swaps fast: setup wns 174.9 ps, tns 0.0 ps, hold wns 2.6 ps, tns 0.0 ps
+   eco placed: 0 added, 0 removed, 0 resized, 398 swapped, 0 moved, 0 rewired
+   eco final slow: setup wns 1.3 ps, tns 0.0 ps, hold wns 15.4 ps, tns 0.0 ps
+   eco_count: 398 instances changed, 0.42% of the base's 94753 (at most 5%)
+
+The first two tries of the register swap found no register: the lookup took the
+timer's name, and the database spells bus indices escaped
+(``u_update/chunk_high\[0\]\[34\]$_DFF_P_``), so ``findInst`` returned nothing. The
+round now converts through ``sta::sta_to_db_inst``. The same lookup in
+``flow/common/vt_swap.tcl`` misses every cell whose name holds a bus index, which is
+nearly every register, so the swap stages of both levels and the rounds have never
+swapped a register. That file is left as it is here, because the partition's swap
+stage reads it and the signed-off base was built with it.
