@@ -20,7 +20,9 @@ proc vt_on_clock {inst} {
 }
 
 # The cells off the clock network that drive a pin on a path within slack_max
-# Returns a dict from instance name to the name of its output pin on the path.
+# Returns a dict from the database's instance name to the timer's name of its output pin on
+# the path. The two spell bus indices differently (escaped in the database), so the
+# instance is found through the timer; by the timer's name every register was missed.
 proc vt_path_cells {block delay corner slack_max} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 2000 \
@@ -29,10 +31,9 @@ proc vt_path_cells {block delay corner slack_max} {
       if {[$pin is_top_level_port] || ![$pin is_driver]} {
         continue
       }
-      set name [get_full_name [$pin instance]]
-      set inst [$block findInst $name]
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst ne "NULL" && ![vt_on_clock $inst]} {
-        dict set cells $name [get_full_name $pin]
+        dict set cells [$inst getName] [get_full_name $pin]
       }
     }
   }
