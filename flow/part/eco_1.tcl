@@ -48,6 +48,7 @@ if {$::env(ECO_PHASE) eq "finish"} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
   }
+  read_constraints $sdc_file
 
   # Report timing at the revision clock
   eco_report_slack "eco final" $corners
@@ -85,6 +86,12 @@ puts "eco: $start_db at a core period of $::env(CORE_PERIOD) ps"
 # changes are estimated; every routed net then takes sign-off's extracted parasitics.
 estimate_parasitics -placement
 eco_read_parasitics $start_db $::env(ECO_PARASITICS) $corners
+
+# Read the constraints again on the extracted clock tree
+# The port delays count from the mean clock arrival at the registers, which the SDC takes
+# when it is read. Read on the placement estimate, it left out_data[80] at least 1.3 ps
+# inside its budget, where sign-off read it 2.4 ps outside.
+read_constraints $sdc_file
 eco_report_slack "eco start" $corners
 
 # Keep unbuildable cells out of repair
