@@ -11,7 +11,7 @@ PART_ECO_BUILD ?= build/part-eco1
 PART_ECO_START ?= build/part/final.odb
 PART_ECO_BASE ?= build/part/final.odb
 PART_ECO_PARASITICS ?= build/signoff/attn_part/parasitics
-PART_ECO_EDITS ?= all
+PART_ECO_EDITS ?= swaps
 TOP_ECO_BUILD ?= build/top-eco1
 TOP_ECO_START ?= build/top/final.odb
 TOP_ECO_BASE ?= build/top/final.odb
@@ -159,6 +159,7 @@ handoff-eco: $(PART_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.gds
 	cp $(TOP_ECO_BUILD)/final.v $(HANDOFF_ECO)/attn_engine.v
 	cp $(TOP_ECO_BUILD)/final.spef $(HANDOFF_ECO)/attn_engine.spef
 	$(call handoff_sdc,attn_engine,$(TOP_ECO_BUILD)/final.odb,$(TOP_ECO_BUILD)/final.spef,$(HANDOFF_ECO)/attn_engine,TOP_VIEWS=$(TOP_ECO_VIEWS) CORE_PERIOD=$(ECO_PERIOD))
+	$(call handoff_views,$(TOP_ECO_BUILD)/final.odb,$(TOP_ECO_BUILD)/final.spef,$(HANDOFF_ECO),TOP_VIEWS=$(TOP_ECO_VIEWS) CORE_PERIOD=$(ECO_PERIOD))
 	ls -l $(HANDOFF_ECO)
 
 # Show that the count fails on an over-changed database

@@ -77,6 +77,9 @@ droute 4           attn_part    detailed route    +7.7      0         +0.6      
 groute 6           attn_part    global route      +6.1      0         +11.7      0           not run  n/a         part-closure-8.rst
 groute 24          attn_engine  global route      -100.7    -505.4    -16.7      0           not run  n/a         top-closure-8.rst
 droute 5           attn_part    detailed route    +11.0     0         +3.1       0           0        n/a         part-closure-8.rst
+groute 25          attn_engine  global route      -23.1     -23.4     +16.7      0           not run  n/a         top-closure-9.rst
+eco 1              attn_part    ECO route         -12.2     -40.4     +4.2       n/a         8        n/a         eco.rst
+eco 1s             attn_part    threshold swaps   +1.3      0         +2.6       n/a         0        n/a         eco.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -123,6 +126,10 @@ and 23 of the top ran on views of the rebuilt partition's clock-tree database an
 on views of its droute 4; their hold is the worse of the two corners. Groute 5 and 6 of the partition start from the same
 clock tree of a clean rebuild; droute 4 and 5 are groute 5 and 6 routed once, with sign-off's slack
 after the swap stage.
+
+Eco 1 and eco 1s are rounds of the 0.943 ns revision on droute 5, timed at 0.943 ns by
+sign-off; eco 1's DRC count is sign-off's corner-spacing markers (25 more in its routing check).
+Groute 25 of the top ran on views of droute 5.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares

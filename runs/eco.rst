@@ -279,3 +279,55 @@ round now converts through ``sta::sta_to_db_inst``. The same lookup in
 nearly every register, so the swap stages of both levels and the rounds have never
 swapped a register. That file is left as it is here, because the partition's swap
 stage reads it and the signed-off base was built with it.
+
+Sign-off's first run on this round (flow commit ``24a15b7``, 398 swaps) passed
+every timing item but one port::
+
+   FAIL  slack   fail output_setup/func/SS: -0.002387 ns (at least 0), u_drain/out_data[80]$_DFFE_PP_/QN
+                 to out_data[80]; 1 of 136 endpoints miss, by 0.002387 ns in all
+
+The port delays count from the mean clock arrival at the registers, which the SDC
+takes when it is read. The round had read it on the placement estimate, before the
+parasitics, and saw no miss there (its worst path read +1.3 ps). The round and its
+final report now read the SDC again after the parasitics (commit ``7ae837d``); the
+swaps then took the port path too, 417 cells in all. That run was stopped and the
+round rebuilt; sign-off of the rebuilt round
+(``signoff run signoff/attn_part_eco.toml -D build=build/part-eco1s --record``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   figures: ... power_mw=68.387 period_ns=0.943 setup_slack_ns=0.001345 hold_slack_ns=0.002551 ...
+   SIGNOFF PASS attn_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=======================  =================  ==============================
+Figure                   Base (droute 5)    Round 1, swaps only
+=======================  =================  ==============================
+Setup at SS (0.943 ns)   -26.0 ps           +1.3 ps
+Setup TNS                -372.3 ps          0
+Hold at SS / FF          +15.4 / +3.1 ps    +15.4 / +2.6 ps
+Cells changed            0                  417 threshold swaps (0.44%)
+Wires changed            none               none
+SLVT share               20.4%              20.7%
+Static IR drop           0.348% at 0.980    0.361% at 0.943 (0.5% share)
+Power (workload)         66.6 mW at 0.980   68.4 mW at 0.943
+Sign-off                 PASS at 0.980      PASS at 0.943
+=======================  =================  ==============================
+
+The round is counted by ``tools/eco_coun    tcl`` against the base (417 of 94,753
+instances, all threshold swaps), and sig    off's frozen check keeps the ports,
+logic, clock tree, pins, pin order and o    line of the base. Hold at FF is +2.6 ps,
+below the round's own 6 ps margin, which    as meant for flat timing; flat timing on
+this round and the top's rounds did not     n, since the top has no signed-off base.
+
+What failed or went unchecked
+-----------------------------
+
+Round 1 with the resizer and the ECO route (``build/part-eco1``) stays a failed
+trial: its ECO route cannot see corner spacing against held wires. The swaps-only
+round has 1.3 ps of setup margin at SS; the next round that needs more than
+threshold swaps needs an ECO route that checks corner spacing against the held
+nets. The project's own scan shift and four-state runs did not run on this round's
+netlist; threshold swaps change no connection.

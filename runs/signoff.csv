@@ -40,3 +40,23 @@ attn_part,setup_slack_ns,0.010963
 attn_part,synth_cells,83674
 attn_part,timed_endpoints,43390
 attn_part,wire_length_um,742254
+attn_part_eco,bench_drain_wait_cycles,173
+attn_part_eco,bench_power_from_ns,34833.8
+attn_part_eco,bench_power_to_ns,66991.5
+attn_part_eco,bench_stall_cycles,14968
+attn_part_eco,bench_tile_cycles,32768
+attn_part_eco,bench_turn_column_row_cycles,2432
+attn_part_eco,bench_turn_cycles,2386
+attn_part_eco,bench_turn_row_column_cycles,2478
+attn_part_eco,cell_area_um2,12947.2
+attn_part_eco,core_area_um2,30793.9
+attn_part_eco,die_area_um2,31620.2
+attn_part_eco,excepted_endpoints,0
+attn_part_eco,exceptions,2
+attn_part_eco,hold_slack_ns,0.002551
+attn_part_eco,period_ns,0.943
+attn_part_eco,power_mw,68.3871
+attn_part_eco,setup_slack_ns,0.001345
+attn_part_eco,synth_cells,83674
+attn_part_eco,timed_endpoints,43390
+attn_part_eco,wire_length_um,742254

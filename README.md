@@ -32,6 +32,10 @@ setup (+11.0 ps at SS) and hold (+3.1 ps), slew and capacitance, clocks, equival
 gate-level simulation and mutants pass. The project's own floorplan check still fails on the
 partition's utilization (60.63%, at most 56%).
 
+The partition's 0.943 ns revision passes sign-off too (`signoff run signoff/attn_part_eco.toml
+--record`, flow commit `7ae837d`, `runs/eco.rst`): one ECO round of 417 threshold swaps on
+droute 5, with setup +1.3 ps at SS, hold +2.6 ps at FF, IR 0.361% and 68.4 mW at 0.943 ns.
+
 The top has not been routed since the earlier partition flow. On the routed groute 17 (flow
 commit `45548e5`, `runs/top-closure-7.rst`) a sign-off run that was stopped for memory passed
 routing, LVS, IR (2.34% VDD, 2.32% VSS), rtl, macros, equivalence, bench and gate-level
@@ -76,9 +80,9 @@ not scale with the lanes.
 | Bench passes on RTL and netlists | RTL 6 of 6 tests at each level (`2b16922`); netlists 12 of 12 at each level (signoff-1), partition 12 of 12 on droute 5's netlist (part-closure-8) | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches at 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% (`2b16922`) | `make bench` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20 (`2b16922`), partition 28 of 30 and 18 of 20 (part-closure-1) | sign-off `mutants` |
-| Scan shift through every chain | passes on the routed netlists of both levels (signoff-1) | `make scan-shift` |
+| Scan shift through every chain | partition: 5 of 5 chains on droute 5's netlist (`49df06e`, after the bench stopped taking a false marker in chain 0's unloaded contents); top: on the routed netlists of signoff-1 | `make scan-shift` |
 | No control output unknown after reset (four-state) | passes on the RTL (`2b16922`) and on the routed netlists (signoff-1) | `make fourstate` |
-| 1.06 GHz (0.943 ns) by timing ECO | droute 5 of the partition reads -26.0 ps at SS in its final stage (part-closure-8); on the second repaired database, threshold swaps alone took -89.9 to -28.1 ps (`runs/eco.rst`); no round finished | `make part-eco` |
+| 1.06 GHz (0.943 ns) by timing ECO | partition: SIGNOFF PASS at 0.943 ns, setup +1.3 ps, hold +2.6 ps, IR 0.361%, 68.4 mW, 417 threshold swaps (0.44%) on droute 5 (`runs/eco.rst`, flow `7ae837d`); top: no round, no signed-off base | `make part-eco`, `make signoff-part-eco` |
 
 ## What is open
 
@@ -141,15 +145,22 @@ sign-off run of its level. The main ones:
   tree stage's estimate, against 911.3 ps left by the period, and the two leaves part about
   700 ps down the tree, so 5% OCV on the unshared branches and 58 ps of nominal skew come on
   top. The top's tree is long because its flops are delayed to the partitions' insertion.
-- The ECO revision. A round swaps thresholds first against sign-off's parasitics, which
-  changes no wire; on the swapped partition of `runs/part-closure-6.rst` that took 0.943 ns from
-  -22.7 to -1.1 ps with 355 cells (`runs/eco.rst`, trial 3). The resizer then crashed in the
-  global router's callback, because `repair_timing` takes the detailed-routing parasitics when
-  every net is routed; the round now hides the routing from it. On droute 4 of
-  `runs/part-closure-8.rst` (trial 4) the round then reached +6.6 ps at SS and +5.6 ps of hold
-  at FF with 336 cells changed, and its ECO route was stopped for memory beside the partition's
-  detailed route. Sizing and buffering after the swaps use the ECO routing, which cannot see
-  corner spacing against held wires. No round has run on a signed-off base.
+- The ECO revision. The partition's revision at 0.943 ns is signed off (SIGNOFF PASS,
+  `runs/eco.rst`): round 1 on droute 5 with threshold swaps alone, 417 cells (0.44%), no wire
+  changed, setup +1.3 ps at SS and hold +2.6 ps at FF. The same round with the resizer and an ECO
+  route (`build/part-eco1`) failed sign-off: one ECO-routed net came out 50 ps long past its
+  placement estimate (-12.2 ps), and the ECO route, which holds every other net as special
+  wiring, left 25 corner-spacing violations that its router does not check against such wiring.
+  A round that needs more than swaps needs an ECO route that checks them. The round reads
+  sign-off's SPEF with the clock tree's own slashes escaped (every earlier trial timed the
+  gated clock branches without wires), and reads the SDC again after the parasitics, so that
+  the port budgets count from the extracted clock arrival. The top has no signed-off base, so it
+  has no round, and flat timing has not run on the revision.
+- Threshold swaps and registers. `flow/common/vt_swap.tcl` looked cells up by the timer's name,
+  which spells bus indices bare while the database escapes them, so the swap stages of both
+  levels never swapped a register; droute 5 was built that way. The lookup now goes through the
+  timer (commit `a66af7a`), and a rebuild of the partition from this flow swaps registers too,
+  so its figures can differ from droute 5's.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) changes no output: a SymbiYosys proof of the result stage shows
   gate_ready is 1 wherever it is read. The test-mode reset bypass of a partition reset register
@@ -193,8 +204,8 @@ Verilator, Python 3 with docutils, and the ASAP7 kit in `$PDK_ROOT`.
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, threshold swaps on the routed top's extraction, extraction and GDS |
 | `make early` | constraints and taps before routing, on both levels |
 | `make signoff` | both levels to GDS and a whole `signoff run` each, then the project's own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` (written from the databases of `runs/signoff-1.rst`) |
-| `make part-eco`, `make top-eco`, `make signoff-eco` | one timing ECO round of each level at 0.943 ns from the signed-off base database, and the revision's sign-off runs |
+| `make handoff` | GDS, netlists, SPEF (one rule set serves every corner), both modes' SDC, the partition's LEF and Liberty at three corners, and the engine's LEF and Liberty at three corners, in `build/handoff` |
+| `make part-eco`, `make top-eco`, `make signoff-eco` | one timing ECO round of each level at 0.943 ns from the signed-off base database, and the revision's sign-off runs; the partition's round stops after its threshold swaps unless `PART_ECO_EDITS=all` lets the resizer and the ECO route follow, and `make part-eco2` runs a second round from the first (the signed-off round ran in `build/part-eco1s`) |
 | `make eco-count-selftest` | shows the ECO change count fail on a database with 6% of its cells changed |
 | `make scan-proof-selftest` | shows flat timing's proof of the scan-input exception fail on planted inputs |
 | `make checks`, `make scan-shift`, `make fourstate` | the project's own checks: floorplans, clock trees, flat timing, scan shift, four-state reset |
