@@ -84,6 +84,15 @@ define handoff_sdc
 	done
 endef
 
+# Write the engine's abstract and its Liberty at each corner, one corner a session:
+# database, SPEF, output folder, extra environment
+define handoff_views
+	for corner in slow typical fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(1) HANDOFF_SPEF=$(2) HANDOFF_OUT=$(3) $(4) \
+	    $(HANDOFF_OPENROAD) -log $(3)/attn_engine_$$corner.log flow/handoff_views.tcl || exit 1; \
+	done
+endef
+
 handoff: build/part/final.gds build/top/final.gds
 	@mkdir -p $(HANDOFF)
 	cp build/part/final.gds $(HANDOFF)/attn_part.gds
@@ -96,6 +105,7 @@ handoff: build/part/final.gds build/top/final.gds
 	cp build/top/final.v $(HANDOFF)/attn_engine.v
 	cp build/top/final.spef $(HANDOFF)/attn_engine.spef
 	$(call handoff_sdc,attn_engine,build/top/final.odb,build/top/final.spef,$(HANDOFF)/attn_engine,TOP_VIEWS=build/top/views)
+	$(call handoff_views,build/top/final.odb,build/top/final.spef,$(HANDOFF),TOP_VIEWS=build/top/views)
 	ls -l $(HANDOFF)
 
 include flow/part/part.mk

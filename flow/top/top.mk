@@ -129,10 +129,10 @@ top-groute: $(TOP_BUILD)/5_1_groute.odb
 $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/stamps/groute
 	$(call TOP_RUN,groute) flow/top/groute.tcl || { rm -f $@; exit 1; }
 
-# Detailed route, on 10 threads
+# Detailed route, on 12 threads
 top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call TOP_RUN,route,,10) flow/top/droute.tcl || { rm -f $@; exit 1; }
+	$(call TOP_RUN,route,,12) flow/top/droute.tcl || { rm -f $@; exit 1; }
 
 # Threshold swaps on the extraction of the routed top, which change no wire
 top-swap: $(TOP_BUILD)/5_2_swapped.odb
