@@ -208,13 +208,21 @@ for the other without changing the chip.
    * - Netlist
      - Verilog netlist with scan
    * - SPEF
-     - Extracted parasitics of the routed engine
+     - Extracted parasitics of the routed engine. The kit has one set of
+       extraction rules, so one SPEF serves every corner.
    * - SDC
-     - Constraints of the functional and shift modes
+     - Constraints of the functional and shift modes, one file each, with the
+       mode's case analysis settled
 
 The repository's Makefile builds the views from the routed databases of both
-revisions. The routed databases, the ECO scripts and their sign-off
-configurations are handed over with them.
+revisions (``make handoff`` and ``make handoff-eco``). The partition's views
+(LEF and Liberty at three corners) come with them. The routed databases, the
+ECO scripts and their sign-off configurations are handed over with them.
+
+The ECO revision of the partition differs from the base only in the threshold
+of 417 cells (0.44% of its instances): no cell moved and no wire changed, so
+its LEF, pins and GDS outline equal the base's, and its timing views differ
+in delays only.
 
 
 Twelve engines

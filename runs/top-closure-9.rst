@@ -1,0 +1,81 @@
+Top on the signed-off partition's views
+=======================================
+
+The partition's droute 5 passed sign-off (``part-closure-8.rst``), so the top
+ran from its views for the first time: insertion 311.2 ps at SS in the
+partition's own sign-off. The views were written one corner a session, and the
+top ran from placement to detailed routing in ``build/top`` at flow commit
+``27dcfc8`` (place 300 s, tree 400 s, global route 840 s, on 4 threads).
+
+Groute 25
+---------
+
+The tree put six buffers ahead of the top's own tree to meet the partitions'
+insertion, and the four partitions' pins came within 1 ps of each other::
+
+   cts: 6 buffers ahead of the tree, flops at 815.7 ps slow and 510.3 ps fast, latest partition 0.9 ps later
+   groute: setup at 980 ps (slow), wns -23.1 ps, tns -23.4 ps
+   groute: setup at 943 ps (slow), wns -60.1 ps, tns -605.8 ps
+   groute: hold at slow, wns 16.7 ps, tns 0.0 ps
+   groute: hold at fast, wns 18.3 ps, tns 0.0 ps
+   groute: electrical violations in groute_electrical.rpt: 2 lines
+
+Global routing ended without overflow. Two endpoints fail setup, both on the
+path from ``u_query_buffer/query_half`` through two BUFx5 of 29 and 67 loads
+and three wire buffers to ``u_router/g_port[3].word_data[38]``, 879 ps of data
+against a capture clock 109 ps earlier than the launch (62.6 ps of it given back
+as reconvergence pessimism)::
+
+   934.3  934.3   clock network delay (propagated)   (launch)
+   824.9 1804.9   clock network delay (propagated)   (capture)
+    62.6 1837.5   clock reconvergence pessimism
+                   -23.1   slack (VIOLATED)
+
+This is the same path that failed sign-off on the routed groute 17
+(``top-closure-7.rst``). The output gate's path of groute 24 does not appear.
+Hold repair inserted 4,635 buffers at the tree and 11,099 at global route, with
+its 20 ps margin.
+
+Droute 5
+--------
+
+The first detailed route (10 threads) left 26,439 violations after its first
+iteration (36 minutes), 6,736 after its second (63 minutes) and 5,217 after its
+third (50 minutes), and was then killed by the kernel at 19.7 GB after 2 h 42 min,
+in its fourth iteration at 3,913 violations, when a sign-off run of the
+partition's revision beside it took the machine out of memory::
+
+   Out of memory: Killed process 706 (openroad.bin) total-vm:19779956kB, anon-rss:18470208kB
+
+It was started again from the same global route, alone, on 12 threads.
+
+The earlier routed top (groute 17, ``top-closure-6.rst``) needed 17 iterations
+and 6,314 s in all; here the second and third iterations alone took 113 minutes
+and 16.7 CPU hours. This netlist carries 15,734 hold buffers from the tree stage
+and the global route's 20 ps margin, against 2,503 clock loads of the top. A
+probe on the global route's database (not kept in the repository) followed each
+of the 16,115 cells named for hold repair to the first load that is not another
+one; 8,662 chains end on a register's SI pin and 724 on a D pin, spread over the
+result stage (1,722), the router (1,636), the four result FIFOs (3,933), the
+alignment input (1,066), the bias bank (916) and the query buffer (812)::
+
+   load SDFHx1/SI 8662
+   load SDFHx1/D 724
+   load INVx1/A 506
+   load BUFx2/A 445
+
+So the scan steps take the hold repair. The 20 ps margin was set for steps
+between leaves that parted by 134 ps once routed (``top-closure-7.rst``); it
+applies to every step, also those on one leaf, whose slack at FF is that of a
+register's clock-to-output against its hold time. How many of these chains serve
+steps within one leaf was not measured. A margin for the steps that cross leaves
+alone, or chains that cross leaves less, is the next change to judge at global
+route, by the buffer count and by the router's time per iteration.
+
+What failed or went unchecked
+-----------------------------
+
+The top was not routed to the router's end or signed off in this run. The
+restarted route began at 05:28 and was still running when this record was
+written. Flat timing, the clock checks and the top's sign-off did not run on
+droute 5's views.
