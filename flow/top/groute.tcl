@@ -206,6 +206,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 #
 # The nets from input ports into clock-gate enables are held meanwhile (hold_gate_inputs).
 set held_nets [hold_gate_inputs route]
+set hold_margin [expr {[info exists ::env(TOP_HOLD_MARGIN)] ? $::env(TOP_HOLD_MARGIN) : 10}]
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing -spef_file $build/5_1_groute_hold.spef
   global_route -start_incremental
@@ -215,11 +216,13 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts [format "route: before hold repair %d, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $round \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
-  # The margin is 20 ps: routed and extracted, groute 17 read -27.2 ps of hold at FF where
+  # The margin is 10 ps. Routed and extracted, groute 17 read -27.2 ps of hold at FF where
   # its global route read +0.5 ps, on scan steps between leaves that parted by 134 ps once
-  # routed, and threshold swaps after routing cannot slow the worst of them further
-  # (top-closure-7).
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+  # routed (top-closure-7), but a 20 ps margin on every endpoint put 11,099 buffers on the
+  # global route of groute 25, 8,662 of the chains on scan steps, and its detailed route
+  # converged slowly; 10 ps put 2,122 (top-closure-9). The swap stage after routing now swaps
+  # registers for hold too. TOP_HOLD_MARGIN sets another margin for a trial.
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
   # Legalize the repairs and reroute the nets they touched
   detailed_placement -max_displacement {100 100}
