@@ -79,6 +79,8 @@ groute 24          attn_engine  global route      -100.7    -505.4    -16.7     
 droute 5           attn_part    detailed route    +11.0     0         +3.1       0           0        n/a         part-closure-8.rst
 groute 25          attn_engine  global route      -23.1     -23.4     +16.7      0           not run  n/a         top-closure-9.rst
 droute 5           attn_engine  detailed route    n/a       n/a       n/a        0           5,217    n/a         top-closure-9.rst
+groute 26          attn_engine  global route      -27.3     -41.8     +7.6       0           not run  n/a         top-closure-9.rst
+groute 27          attn_engine  global route      -16.5     -63.2     +2.2       0           not run  n/a         top-closure-9.rst
 eco 1              attn_part    ECO route         -12.2     -40.4     +4.2       n/a         8        n/a         eco.rst
 eco 1s             attn_part    threshold swaps   +1.3      0         +2.6       n/a         0        n/a         eco.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================

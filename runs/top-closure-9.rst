@@ -72,10 +72,41 @@ steps within one leaf was not measured. A margin for the steps that cross leaves
 alone, or chains that cross leaves less, is the next change to judge at global
 route, by the buffer count and by the router's time per iteration.
 
+The restarted route was stopped in its first iteration, because at this pace
+its 17 or so iterations could not end within the session.
+
+Groute 26 and 27: the hold margin
+---------------------------------
+
+After the partitions' balance on the same tree, only 94 endpoints failed hold
+at FF, by at most 12.5 ps::
+
+   route: after balance, setup wns -49.0 ps (slow), hold wns -12.5 ps (fast), 94 hold endpoints failing at fast
+
+The global route then ran again from groute 25's tree with the hold margin set
+by ``TOP_HOLD_MARGIN``, in separate folders, four threads each:
+
+=======================  ===========  ===========  ===========
+Figure                   Groute 25    Groute 26    Groute 27
+=======================  ===========  ===========  ===========
+Hold margin              20 ps        10 ps        5 ps
+Hold buffers (2 rounds)  11,099       2,122        866
+Setup at SS (980 ps)     -23.1 ps     -27.3 ps     -16.5 ps
+Setup at SS (943 ps)     -60.1 ps     -64.3 ps     -53.5 ps
+Hold at SS / FF          +16.7/+18.3  +7.6/+7.6    +2.2/+4.9
+Overflow                 0            0            0
+=======================  ===========  ===========  ===========
+
+The margin is now 10 ps (commit ``dc63c93``). The routed top may still read
+hold worse than this estimate, as groute 17 did by 27.7 ps at FF; the swap
+stage after routing now swaps registers one threshold slower for that, which it
+could not before (``runs/eco.rst``). Groute 26's database went on to detailed
+routing in ``build/top``.
+
 What failed or went unchecked
 -----------------------------
 
-The top was not routed to the router's end or signed off in this run. The
-restarted route began at 05:28 and was still running when this record was
-written. Flat timing, the clock checks and the top's sign-off did not run on
-droute 5's views.
+The top was not routed to the router's end or signed off on droute 5's views
+when this record was written. Flat timing and the clock checks did not run on
+them. The setup path of groute 25 and 26 into the port-3 router words has no
+fix yet.

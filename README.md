@@ -54,10 +54,11 @@ On views of the signed-off droute 5 the top's global route (groute 25, flow `27d
 `runs/top-closure-9.rst`) ended at -23.1 ps of setup on two endpoints (the query buffer's
 half select into the port-3 router words) and +16.7 ps of hold, without overflow. Its detailed
 route converged slowly (26,439, 6,736 and 5,217 violations after the first three iterations,
-2 h 30 min) and was killed for memory in the fourth, beside a sign-off run; it was started
-again alone but cannot end within this session. The netlist carries 15,734 hold buffers, and
-8,662 of their chains end on scan SI pins: the global route's 20 ps hold margin, set for scan
-steps between leaves, applies to every step.
+2 h 30 min) and was killed for memory in the fourth, beside a sign-off run. The netlist carried
+15,734 hold buffers, and 8,662 of their chains end on scan SI pins: the global route's 20 ps
+hold margin, set for scan steps between leaves, applied to every step. With a 10 ps margin the
+same tree took 2,122 buffers at global route instead of 11,099 (groute 26: setup -27.3 ps,
+hold +7.6 ps), and groute 26 went on to detailed routing.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
