@@ -76,8 +76,8 @@ not scale with the lanes.
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | bench `+test=workload` at `2b16922` |
 | Core clock 0.980 ns, setup at SS with 5% OCV, partition | +11.0 ps, passes (part-closure-8, droute 5 after swaps) | partition sign-off |
 | Hold at SS and FF, partition | passes, +3.1 ps (part-closure-8, droute 5) | partition sign-off |
-| Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -15.9 ps at global route (groute 21) | top sign-off; `make top-groute`, `make top-swap` |
-| Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +8.1 ps at FF at global route (groute 21) | as above |
+| Core clock 0.980 ns, setup, top | -29.4 ps at SS on the routed groute 17 (top-closure-7, sign-off stopped before DRC); +8.1 ps after threshold swaps on the same database (own extraction); -27.3 ps at global route on the signed-off partition's views (groute 26, top-closure-9) | top sign-off; `make top-groute`, `make top-swap` |
+| Hold, top | -27.2 ps at FF, 157 endpoints, on the routed groute 17 (top-closure-7); +7.6 ps at FF at global route (groute 26, top-closure-9) | as above |
 | Flat timing across the hierarchy (both netlists, every SPEF) | routed groute 17 with the partition of part-closure-6: func setup -109.9 ps slow (a scan input), hold -27.2 ps fast; shift hold -7.6 ps fast, setup met (top-closure-7) | `make flat-timing` |
 | Static IR drop within 3% per rail (2.5% at the top, 0.5% in the partition) | partition 0.348% worst rail, passes (part-closure-8, droute 5); top VDD 2.34%, VSS 2.32%, passes on the routed groute 17 (top-closure-7) | sign-off `ir` |
 | Partition utilization 53% | 60.63% on droute 5 of part-closure-8, with clock-gate clones, hold buffers and the fanout repair's buffers (at most 56%) | `make part-check`, `make check-part` |
