@@ -103,6 +103,27 @@ stage after routing now swaps registers one threshold slower for that, which it
 could not before (``runs/eco.rst``). Groute 26's database went on to detailed
 routing in ``build/top``.
 
+Droute 6
+--------
+
+Groute 26 went on to detailed routing alone, on 12 threads (``make top-final``,
+flow commit ``dc63c93``). Its first iteration took 29 minutes and left 24,813
+violations, against 26,439 for groute 25, most of them end-of-line keep-out and
+shorts on M2 and spacing on M3 and M4::
+
+   [INFO DRT-0199]   Number of violations = 24813.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       14    560      0   2045      0   1370      0    261      0    282      0     21
+   Short                0   1505     49    559      5   1064     43    211     33    491     11     48
+   eolKeepOut           0   5070      0    805      0   1629      0    216      0    132      0     12
+
+Groute 13's first iteration took 18.5 minutes on 10 threads
+(``top-closure-5.rst``), and groute 17's route went 23,000, 4,728, 4,219 and 977
+in its first four iterations and ended after 17 in 6,314 s
+(``top-closure-6.rst``). So the hold buffers are not the whole difference; where
+the violations gather was not read, since the router writes its report only at
+its end.
+
 What failed or went unchecked
 -----------------------------
 
