@@ -130,4 +130,9 @@ What failed or went unchecked
 The top was not routed to the router's end or signed off on droute 5's views
 when this record was written. Flat timing and the clock checks did not run on
 them. The setup path of groute 25 and 26 into the port-3 router words has no
-fix yet.
+fix yet (-27.3 ps on groute 26). ``query_half`` is one register in the query
+buffer that selects the half of the 256-bit query word for the word data of
+all four router ports (``attn_load_router.sv``, ``word_data <= query_half ?
+query_data[255:128] : query_data[127:0]``), so it drives the select of 512 mux
+bits spread along the strip. A copy of the register beside each port would cut
+that wire; it is an RTL change, and RTL is frozen at ``2b16922``.
