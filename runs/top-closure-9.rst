@@ -117,6 +117,12 @@ shorts on M2 and spacing on M3 and M4::
    Short                0   1505     49    559      5   1064     43    211     33    491     11     48
    eolKeepOut           0   5070      0    805      0   1629      0    216      0    132      0     12
 
+The second iteration took 49 minutes and left 5,758 (6,736 for groute 25), and
+the third stood at 5,281 at 30% when this record was written::
+
+   [INFO DRT-0199]   Number of violations = 5758.
+   [INFO DRT-0267] cpu time = 08:38:12, elapsed time = 00:48:40, memory = 15805.07 (MB), peak = 19360.25 (MB)
+
 Groute 13's first iteration took 18.5 minutes on 10 threads
 (``top-closure-5.rst``), and groute 17's route went 23,000, 4,728, 4,219 and 977
 in its first four iterations and ended after 17 in 6,314 s

@@ -59,7 +59,7 @@ route converged slowly (26,439, 6,736 and 5,217 violations after the first three
 hold margin, set for scan steps between leaves, applied to every step. With a 10 ps margin the
 same tree took 2,122 buffers at global route instead of 11,099 (groute 26: setup -27.3 ps,
 hold +7.6 ps). Its detailed route (droute 6) had not ended when this was written: 24,813
-violations after its first iteration of 29 minutes.
+violations after its first iteration of 29 minutes and 5,758 after its second of 49 minutes.
 
 The RTL is frozen at commit `2b16922`. It gives each partition a reset register of its own and
 the bias broadcast a stage for each pair of partitions, and it drops registers that repeated
