@@ -61,7 +61,7 @@ $(TOP_ECO_BUILD)/stamps/views: $(PART_ECO_BUILD)/final.odb $(PART_ECO_BUILD)/fin
 $(TOP_ECO_BUILD)/stamps/eco: $(TOP_ECO_START) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef \
     $(dir $(TOP_ECO_PARASITICS))report.json $(TOP_ECO_VIEWS)/attn_part_slow.lib $(TOP_ECO_VIEWS)/attn_part_fast.lib \
     constraints/attn_engine.sdc flow/top/eco_1.tcl flow/top/timing.tcl flow/top/libraries.tcl flow/eco.tcl \
-    tools/eco_count.tcl part-force
+    flow/common/vt_swap.tcl tools/eco_count.tcl part-force
 	$(part_stamp)
 
 # Repair the partition and count its changes
@@ -101,12 +101,12 @@ $(TOP_ECO_VIEW_FILES) &: $(TOP_ECO_BUILD)/stamps/views
 	    || { rm -f $(TOP_ECO_VIEWS)/attn_part.lef; exit 1; }; \
 	done
 
-# Repair the top and count its changes
+# Swap the top's thresholds and count its changes
 $(TOP_ECO_OUTPUTS) &: $(TOP_ECO_BUILD)/stamps/eco
 	@mkdir -p $(TOP_ECO_BUILD)/logs
 	rm -f $(TOP_ECO_OUTPUTS)
 	TOP_BUILD=$(TOP_ECO_BUILD) TOP_VIEWS=$(TOP_ECO_VIEWS) TOP_SDC=constraints/attn_engine.sdc CORE_PERIOD=$(ECO_PERIOD) \
-	  ECO_START=$(TOP_ECO_START) ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
+	  ECO_BUILD=$(TOP_ECO_BUILD) ECO_START=$(TOP_ECO_START) ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
 	  /usr/bin/time -f "eco_1: %e s, %M kB" -o $(TOP_ECO_BUILD)/logs/eco_1.time \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_BUILD)/logs/eco_1.log flow/top/eco_1.tcl || { rm -f $(TOP_ECO_BUILD)/final.odb; exit 1; }
 	ECO_BASE=$(TOP_ECO_BASE) ECO_ROUND=$(TOP_ECO_BUILD)/final.odb $(ECO_OPENROAD) -log $(TOP_ECO_BUILD)/logs/eco_count.log \

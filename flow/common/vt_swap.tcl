@@ -115,6 +115,63 @@ proc vt_swap_paths {block corner setup_margin hold_margin slvt_cap reannotate st
   return $swapped_total
 }
 
+# Swaps of capture registers
+# vt_swap_capture moves the capture register of each path still failing setup at the given
+# corner one threshold faster. A faster register needs less setup time, where the swaps above
+# take only the cells that drive a path. The register's inputs must keep hold_margin of hold,
+# and the paths that it launches, which it makes a little faster, must meet hold before and
+# after the swap; a swap that fails hold on the extraction is taken back. Returns the number
+# of registers left swapped.
+proc vt_swap_capture {corner hold_margin reannotate stage} {
+  set db [ord::get_db]
+  set swaps {}
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set cell [[$path_end pin] instance]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem vt]} {
+      continue
+    }
+    set master [$db findMaster ${stem}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    set held 1
+    foreach pin [get_pins -of_objects $cell] {
+      set hold [get_property $pin slack_min]
+      set need [expr {[get_property $pin direction] eq "input" ? $hold_margin : 0}]
+      if {$hold ne "" && $hold < $need} {
+        puts [format "%s: %s kept, hold %.1f ps at %s" $stage [get_full_name $cell] $hold [get_full_name $pin]]
+        set held 0
+      }
+    }
+    if {$held} {
+      lappend swaps [list $inst [$inst getMaster] $cell]
+      $inst swapMaster $master
+    }
+  }
+  uplevel #0 $reannotate
+
+  # Take back a swap that fails hold on the extraction
+  set reverted 0
+  foreach swap $swaps {
+    lassign $swap inst old_master cell
+    foreach pin [get_pins -of_objects $cell] {
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold < 0} {
+        $inst swapMaster $old_master
+        incr reverted
+        break
+      }
+    }
+  }
+  if {$reverted} {
+    uplevel #0 $reannotate
+  }
+  puts "$stage: [llength $swaps] capture registers swapped, $reverted taken back for hold"
+  return [expr {[llength $swaps] - $reverted}]
+}
+
 # Swaps for hold
 # vt_swap_hold moves each cell off the clock network on every path within hold_margin of
 # hold at the given corner one threshold slower (SLVT to LVT, LVT to RVT). It skips a cell

@@ -123,55 +123,9 @@ set reannotate [list eco_read_parasitics $start_db $::env(ECO_PARASITICS) $corne
 vt_swap_paths $block slow $setup_margin $hold_margin $slvt_cap $reannotate "eco swap" $corners 10
 
 # Swap the capture registers of the paths still failing
-# The swaps above take only the cells that drive a path, and on the base they stopped at
-# -1.4 ps with every data cell SLVT and the capture register LVT. A faster register needs less
-# setup time. Its inputs must keep the hold margin, and the paths that it launches, which it
-# makes a little faster, must meet hold before and after the swap.
-set capture_swaps {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0] {
-  set cell [[$path_end pin] instance]
-  set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem vt]} {
-    continue
-  }
-  set master [[ord::get_db] findMaster ${stem}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
-  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-    continue
-  }
-  set held 1
-  foreach pin [get_pins -of_objects $cell] {
-    set hold [get_property $pin slack_min]
-    set need [expr {[get_property $pin direction] eq "input" ? $hold_margin : 0}]
-    if {$hold ne "" && $hold < $need} {
-      puts [format "eco: %s kept, hold %.1f ps at %s" [get_full_name $cell] $hold [get_full_name $pin]]
-      set held 0
-    }
-  }
-  if {$held} {
-    lappend capture_swaps [list $inst [$inst getMaster] $cell]
-    $inst swapMaster $master
-  }
-}
-uplevel #0 $reannotate
-
-# Take back a capture swap that fails hold on the extraction
-set reverted 0
-foreach swap $capture_swaps {
-  lassign $swap inst old_master cell
-  foreach pin [get_pins -of_objects $cell] {
-    set hold [get_property $pin slack_min]
-    if {$hold ne "" && $hold < 0} {
-      $inst swapMaster $old_master
-      incr reverted
-      break
-    }
-  }
-}
-if {$reverted} {
-  uplevel #0 $reannotate
-}
-puts "eco: [llength $capture_swaps] capture registers swapped, $reverted taken back for hold"
+# On the base the swaps above stopped at -1.4 ps with every data cell SLVT and the capture
+# register LVT.
+vt_swap_capture slow $hold_margin $reannotate "eco capture"
 eco_report_slack "eco capture swaps" $corners
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \

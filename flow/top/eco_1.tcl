@@ -7,102 +7,71 @@ set reports $build/reports
 file mkdir $reports
 source $script_dir/timing.tcl
 source $script_dir/../eco.tcl
-
-# Load the start database at the revision clock, with the partitions' revised views
+source $script_dir/../common/vt_swap.tcl
 if {![info exists ::env(CORE_PERIOD)]} {
   error "eco: CORE_PERIOD is not set"
 }
+
+# Load the start database at the revision clock, with the revised partition's views
 set start_db $::env(ECO_START)
 read_db $start_db
 set block [ord::get_db_block]
 load_top_timing
 source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 puts "eco: $start_db at a core period of $::env(CORE_PERIOD) ps, partition views in $::env(TOP_VIEWS)"
 
-# Read the constraints again and stop on any warning
+# Read sign-off's parasitics
+# The estimate from placement comes first, so that a swapped cell's nets, which the timer
+# estimates again, have a value until the extraction is read back.
+estimate_parasitics -placement
+set reannotate [list eco_read_parasitics $start_db $::env(ECO_PARASITICS) $top_corners]
+uplevel #0 $reannotate
+
+# Read the constraints again on the extracted clock tree, and stop on any warning
+# The port delays count from the mean clock arrival at the registers, which the SDC takes
+# when it is read.
 utl::teeStringBegin
 read_sdc $::env(TOP_SDC)
 set text [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text found]} {
   error "constraints: $found"
 }
-
-# Read sign-off's parasitics
-eco_read_parasitics $start_db $::env(ECO_PARASITICS) $top_corners
 eco_report_slack "eco start" $top_corners
-
-# Keep unbuildable cells out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-
-# Route signals on M2 to M7 with the global route's layer derates
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.25
 
 # Bar SLVT when the round could cross the limit
 # A round changes at most 5% of the cells, so with that much headroom below 32% every
 # swap to SLVT is safe.
 lassign [eco_slvt_share $block] slvt cells
 puts [format "eco: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+set slvt_cap 0.31
 if {$slvt + 0.05 * $cells > 0.32 * $cells} {
-  set_dont_use {*_ASAP7_75t_SL}
-  puts "eco: SLVT barred in this round"
+  set slvt_cap [expr {double($slvt) / $cells}]
+  puts "eco: SLVT held at its present share in this round"
 }
 
-# Record the cells and start the incremental route
-eco_remove_fillers $block
+# Swap thresholds on the failing paths
+# A swap keeps the footprint and pin shapes, so the round changes no wire. The partition's
+# round with the resizer and an ECO route left corner-spacing violations against the wires
+# held as special nets, and one rerouted net 50 ps long (runs/eco.rst), so the top keeps to
+# swaps. Setup goes first, then the capture registers, then hold one threshold slower where
+# setup keeps 5 ps.
 set record [eco_record $block]
-global_route -start_incremental
-
-# Repair slew and capacitance
-repair_design
-
-# Repair setup by threshold swaps and sizing, then by buffering what is left
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap"
-if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set hold_margin 6
+vt_swap_paths $block slow 5 $hold_margin $slvt_cap $reannotate "eco swap" $top_corners 10
+vt_swap_capture slow $hold_margin $reannotate "eco capture"
+foreach corner {fast slow} {
+  vt_swap_hold $block $corner 2 5 $reannotate "eco hold" $top_corners
 }
-
-# Repair hold
-# The margin covers the estimate on the nets that are rerouted. The buffer cap keeps the
-# round inside its share of changed cells.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-eco_report_slack "eco repaired" $top_corners
-
-# Legalize the new and resized cells only
-eco_legalize $block [eco_changes $block $record]
-check_placement -verbose
 set changes [eco_changes $block $record]
-eco_report_changes "eco placed" $changes
-
-# Reroute the changed nets
-eco_destroy_wires $block $record $changes
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set violations [eco_detailed_route $block $reports/eco_route_drc.rpt]
-if {$violations > 0} {
-  write_db $build/eco_route_violations.odb
-  error "eco: $violations routing violations left, see eco_route_drc.rpt"
-}
-set antenna_violations [check_antennas -report_file $reports/eco_antennas.rpt]
-if {$antenna_violations > 0} {
-  error "eco: $antenna_violations antenna violations after routing"
-}
-
-# Put the fillers back
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
+eco_report_changes "eco" $changes
+foreach kind {added removed resized moved rewired} {
+  if {[llength [dict get $changes $kind]]} {
+    error "eco: [llength [dict get $changes $kind]] cells $kind, only threshold swaps are allowed"
   }
 }
-filler_placement $fill_cells
-check_placement
-connect_supplies
+eco_report_slack "eco swapped" $top_corners
 
 # Hold SLVT to its limit
 lassign [eco_slvt_share $block] slvt cells
@@ -113,8 +82,7 @@ if {$share > 32.0} {
 }
 
 # Write the database, netlist and DEF
-# Extraction drops the router's patches, so they are written first. The netlist leaves out
-# taps, fill and decap cells, which have no Liberty view.
+# The netlist leaves out taps, fill and decap cells, which have no Liberty view.
 write_db $build/final.odb
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -135,6 +103,7 @@ write_spef $build/final.spef
 foreach corner $top_corners {
   read_spef -corner $corner $build/final.spef
 }
+read_sdc $::env(TOP_SDC)
 
 # Report timing at the revision clock
 eco_report_slack "eco final" $top_corners
