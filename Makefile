@@ -6,16 +6,19 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci tables-check model-test docs bench mutants early early-part early-top signoff signoff-part \
-  signoff-top handoff
+  signoff-top handoff handoff-base
 
 all: ci
 
 # Generated tables and cases
-# Regenerate into the build folder and compare, so a hand edit of a generated file fails.
+# Regenerate in place and compare with the committed files, so that a committed hand edit or a
+# generated file left out of the commit fails.
 tables-check:
 	$(PYTHON) tools/gen_tables.py
 	$(PYTHON) tools/gen_cases.py
 	git diff --exit-code -- rtl/gen tests/cases
+	@untracked=$$(git status --porcelain --untracked-files=all -- rtl/gen tests/cases); \
+	test -z "$$untracked" || { echo "tables-check: not committed: $$untracked"; exit 1; }
 
 # Reference model self-test
 model-test:
@@ -63,7 +66,7 @@ signoff-top: build/top/final.gds
 
 signoff:
 	@failed=""; \
-	for target in signoff-part signoff-top checks scan-shift fourstate; do \
+	for target in signoff-part signoff-top checks scan-shift fourstate signoff-eco; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -93,7 +96,9 @@ define handoff_views
 	done
 endef
 
-handoff: build/part/final.gds build/top/final.gds
+handoff: handoff-base handoff-eco
+
+handoff-base: build/part/final.gds build/top/final.gds
 	@mkdir -p $(HANDOFF)
 	cp build/part/final.gds $(HANDOFF)/attn_part.gds
 	cp build/part/final.v $(HANDOFF)/attn_part.v

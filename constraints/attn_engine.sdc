@@ -95,11 +95,11 @@ set_output_delay {*}$register_clock -max [expr {0.50 * $register_period}] $reg_o
 set_output_delay {*}$register_clock -min 0 $reg_outputs
 
 # Register port crossing
-# Bound every path between clk and reg_clk to one core period and drop its hold check. Request,
-# acknowledge and reset state cross as levels through two synchronizer flops, and address, write
-# data and read data are held until the level that qualifies them has passed both flops, so the
-# data settle before the shortest period of either clock ends.
-set crossing_bound 980
+# Bound every path between clk and reg_clk to the shorter period of the two and drop its hold
+# check. Request, acknowledge and reset state cross as levels through two synchronizer flops,
+# and address, write data and read data are held until the level that qualifies them has passed
+# both flops, so the data settle before the shortest period of either clock ends.
+set crossing_bound [expr {min($core_period, $register_period)}]
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $crossing_bound
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $crossing_bound
@@ -146,8 +146,9 @@ set_output_delay {*}$register_clock -max [expr {0.10 * $register_period}] [get_p
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[26]}]
 
 # Take setup off the core scan inputs outside shift, because in func every register that they
-# reach samples SI with scan_en held at 0 (flat timing proves it on the netlists), and shift
-# times them at 10 ns. Their hold checks stay.
+# reach samples SI with scan_en held at 0 (flat timing checks it on the netlists), and shift
+# times them at 10 ns. The flow mode leaves scan_en free, but a scan input still only matters
+# at the shift clock there. Their hold checks stay.
 if {$mode ne "shift"} {
   set_false_path -setup -from $core_scan_inputs
 }

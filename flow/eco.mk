@@ -73,6 +73,7 @@ $(PART_ECO_OUTPUTS) &: $(PART_ECO_BUILD)/stamps/eco
 	$(PART_CORNERS_ENV) ECO_PHASE=edit ECO_EDITS=$(PART_ECO_EDITS) CORE_PERIOD=$(ECO_PERIOD) ECO_BUILD=$(PART_ECO_BUILD) \
 	  ECO_START=$(PART_ECO_START) ECO_PARASITICS=$(PART_ECO_PARASITICS) /usr/bin/time -f "eco_1 edit: %e s, %M kB" -o $(PART_ECO_BUILD)/logs/eco_1.time \
 	  $(ECO_OPENROAD) -log $(PART_ECO_BUILD)/logs/eco_1.log flow/part/eco_1.tcl
+	test -s $(PART_ECO_BUILD)/eco_unrouted.txt || { echo "eco: no count of unrouted nets"; exit 1; }
 	if [ "$$(cat $(PART_ECO_BUILD)/eco_unrouted.txt)" -gt 0 ]; then \
 	  flow/eco_route.sh $(PART_ECO_BUILD)/eco_patched.def $(PART_ECO_BUILD)/eco_spliced.def $(PART_ECO_BUILD)/eco 6 $(PART_LEF_FILES); \
 	else echo "eco: swaps alone, no routing"; : > $(PART_ECO_BUILD)/eco_wires.tcl; fi
@@ -164,7 +165,7 @@ handoff-eco: $(PART_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.gds
 
 # Show that the count fails on an over-changed database
 # A copy of a small database of this project must pass with no change. The same database with
-# 6% of its cells moved, swapped, resized, added or removed must fail on the budget, with every
+# 6% of its cells moved, swapped, resized, added, removed or rewired must fail on the budget, with every
 # planted change counted; a crash is no such failure.
 ECO_SELFTEST_BUILD ?= build/eco-selftest
 ECO_SELFTEST_DB ?= build/part/placed.odb

@@ -23,7 +23,13 @@ proc function_cells {block} {
         || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
-    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend connections [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] \
+      [lsort $connections]]
   }
   return $cells
 }
@@ -31,8 +37,9 @@ set base [function_cells [ord::get_db_block]]
 set round [function_cells [[$round_db getChip] getBlock]]
 
 # Sort the changes by kind
-# A cell that was resized and moved counts once among the changed instances.
-set kinds {added removed resized vt_swapped moved}
+# A cell that was resized and moved counts once among the changed instances. A cell whose pins
+# were swapped, or that drives or loads a new net, counts as rewired.
+set kinds {added removed resized vt_swapped moved rewired}
 foreach kind $kinds {
   set count($kind) 0
 }
@@ -43,8 +50,8 @@ dict for {name now} $round {
     incr changed
     continue
   }
-  lassign [dict get $base $name] master location orient
-  lassign $now now_master now_location now_orient
+  lassign [dict get $base $name] master location orient connections
+  lassign $now now_master now_location now_orient now_connections
   set different 0
   if {$now_master ne $master} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
@@ -54,6 +61,10 @@ dict for {name now} $round {
   }
   if {$now_location ne $location || $now_orient ne $orient} {
     incr count(moved)
+    set different 1
+  }
+  if {$now_connections ne $connections} {
+    incr count(rewired)
     set different 1
   }
   incr changed $different

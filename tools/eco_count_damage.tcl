@@ -43,8 +43,8 @@ proc other_size {master} {
 }
 
 # Plant 6% of changes, more than the budget allows
-set planned [dict create moved 0.03 vt_swapped 0.015 resized 0.01 added 0.0025 removed 0.0025]
-set count [dict create added 0 removed 0 resized 0 vt_swapped 0 moved 0]
+set planned [dict create moved 0.025 vt_swapped 0.015 resized 0.01 added 0.0025 removed 0.0025 rewired 0.005]
+set count [dict create added 0 removed 0 resized 0 vt_swapped 0 moved 0 rewired 0]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set next 0
 dict for {kind fraction} $planned {
@@ -84,6 +84,24 @@ dict for {kind fraction} $planned {
       removed {
         odb::dbInst_destroy $inst
       }
+      rewired {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs $iterm
+          }
+        }
+        lassign $inputs first second
+        if {$second eq "" || [$first getNet] eq [$second getNet]} {
+          continue
+        }
+        set first_net [$first getNet]
+        set second_net [$second getNet]
+        $first disconnect
+        $second disconnect
+        $first connect $second_net
+        $second connect $first_net
+      }
     }
     dict incr count $kind
   }
@@ -91,6 +109,6 @@ dict for {kind fraction} $planned {
 
 # Write the changed database
 write_db $::env(ECO_DAMAGED)
-set planted [lmap kind {added removed resized vt_swapped moved} {format "%s %d" $kind [dict get $count $kind]}]
+set planted [lmap kind {added removed resized vt_swapped moved rewired} {format "%s %d" $kind [dict get $count $kind]}]
 puts "eco_count_damage: planted: [join $planted {, }]"
 puts "eco_count_damage: wrote $::env(ECO_DAMAGED)"

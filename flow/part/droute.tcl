@@ -1,10 +1,7 @@
 # Partition detailed routing
-#
-# Routes the global-route stage's database in detail to the router's end, fills the rows and
-# writes routed.odb. The session reads one corner's libraries and no constraints, since the
-# router's peak was 35.5 GB on 10 threads and a session that also held both corners was
-# stopped by the kernel at 37.1 GB (part-closure-5). Each iteration's violations, time and memory are in the log.
 
+# The session reads one corner's libraries and no constraints, because the router alone peaks
+# at 36.6 GB on 12 threads (part-closure-8).
 source [file dirname [info script]]/session.tcl
 set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
@@ -14,10 +11,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
   -verbose 1
-set drc_count [llength [regexp -all -inline -line {^\s*violation type} \
-  [read [set fh [open $report_dir/route_drc.rpt]]][close $fh]]]
-puts "route: $drc_count violations after detailed routing"
-check_antennas -report_file $report_dir/route_antennas.rpt
+set drc_count [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "route: $drc_count violations after detailed routing, $antenna_violations antenna violations"
 
 # Fill the rows
 # Fillers carry no shapes beside the rails, so they go in after routing. The decaps stayed in
@@ -30,7 +26,10 @@ filler_placement $fillers
 check_placement
 global_connect
 check_supply
-write_db $build_dir/routed.odb
-if {$drc_count > 0} {
-  error "route: $drc_count violations left"
+
+# Keep a database with violations under a name of its own
+if {$drc_count > 0 || $antenna_violations > 0} {
+  write_db $build_dir/routed_violations.odb
+  error "route: $drc_count violations and $antenna_violations antenna violations left"
 }
+write_db $build_dir/routed.odb

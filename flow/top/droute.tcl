@@ -27,7 +27,7 @@ puts "route: $removed filler cells taken out for routing"
 # Route in detail
 # The router runs to its own end. Each iteration's violations, time and memory are in the log.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read_text $reports/route_drc.rpt]]]
+set drc_count [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $drc_count DRC violations after detailed route, $antenna_violations antenna violations"
 
@@ -41,4 +41,10 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 check_placement
 connect_supplies
+
+# Keep a database with violations under a name of its own
+if {$drc_count > 0 || $antenna_violations > 0} {
+  write_db $build/5_route_violations.odb
+  error "route: $drc_count DRC and $antenna_violations antenna violations left"
+}
 write_db $build/5_route.odb

@@ -144,6 +144,8 @@ $(TOP_BUILD)/5_2_swapped.odb: $(TOP_BUILD)/stamps/swap
 top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/final
 	@test -z "$(PART_GDS)" || test -f $(PART_GDS) || { echo "top-final: no partition layout at $(PART_GDS)"; exit 1; }
+	@test -z "$(PART_GDS)" || test "$(PART_DB)" = build/part/final.odb \
+	  || { echo "top-final: partition views from $(PART_DB), not from the routed build/part/final.odb"; exit 1; }
 	$(call TOP_RUN,final,QT_QPA_PLATFORM=offscreen) flow/top/final.tcl || { rm -f $(TOP_BUILD)/final.odb; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/final.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)

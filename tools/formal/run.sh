@@ -13,7 +13,8 @@ for proof in kv seq router; do
   echo "formal: $proof"
   sed -e "s#\.\./\.\./rtl#$repo/rtl#" -e "s#^\([a-z_]*formal\.s*v\)\$#\1 $here/\1#" \
     "$here/$proof.sby" > "$proof.sby"
-  sby -f "$proof.sby" > "$proof.log" 2>&1
+  rm -rf "${proof}"_*
+  sby -f "$proof.sby" > "$proof.log" 2>&1 || echo "formal: sby exit status $? for $proof"
   for status in ${proof}_*/status; do
     task=$(dirname "$status")
     result=$(cut -d' ' -f1 "$status")
@@ -22,6 +23,8 @@ for proof in kv seq router; do
     echo "formal: $task $result (expected $expected)"
     [ "$result" = "$expected" ] || failed=1
   done
-  ls -d ${proof}_*/ > /dev/null 2>&1 || { echo "formal: $proof ran no task"; failed=1; }
+  for task in $(sed -n '/^\[tasks\]/,/^$/{/^\[/d;/^$/d;p}' "$here/$proof.sby"); do
+    [ -f "${proof}_$task/status" ] || { echo "formal: ${proof}_$task left no status"; failed=1; }
+  done
 done
 exit $failed
