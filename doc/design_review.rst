@@ -3,14 +3,13 @@ Design review
 =====================
 
 The plan was reviewed before any design work, by reading it against the
-requirements. Each finding comes with a case that fails, the plan was fixed for
-every finding, and no requirement was eased. The first round gave R1 to R11. A
-second round on the fixed plan gave S1 to S5. A third round, on the changes
-after the first layouts (banks on the partition's south edge, a reset register
-for each partition, a bias stage for each pair of partitions, the corrected
-sizes and IR shares, and the ECO rounds), gave T1 to T6. The last column names the
-testbench run (``+test=...``), the script or the sign-off run that covers each
-case.
+requirements. Each finding comes with a case that fails. For every finding the
+plan was fixed or the reason for no fix is given, and no requirement was eased.
+The first round gave R1 to R11, and a second round on the fixed plan gave S1 to
+S5. A third round, on the changes after the first layouts (banks on the
+partition's south edge, a reset register for each partition, a bias stage for
+each pair of partitions, the corrected sizes and IR shares, and the ECO rounds),
+gave T1 to T6.
 
 First round
 ===========
@@ -79,9 +78,11 @@ First round
        more. A partition at 0.99% and a top at 1.95% at the base clock would
        pass their 1.0% and 2.0% budgets there and fail them after the ECO.
      - Serious
-     - The base grid is designed for the 0.943 ns workload with the ECO cells,
-       about 0.9% and 1.8% at the base clock.
-     - Static IR of the sign-off runs of both revisions
+     - The base grid is designed for the 0.943 ns workload with the ECO cells.
+       The shares are now 0.5% for the partition and 2.5% for the top, with
+       targets of 0.45% and 2.25% at the base clock.
+     - Static IR of the sign-off runs. Partition 0.348% (``part-closure-8``) and
+       0.361% at 0.943 ns (``eco.rst``). The top is open.
    * - R8
      - A core reset alone during a register write. The acknowledge pulse was
        shorter than a ``reg_clk`` period, so depending on a race the port
@@ -97,10 +98,10 @@ First round
        The area formula gives 15,996 um2, not 16,300, and 86 x 190 um is 51.9%
        utilization.
      - Serious
-     - Partition core of 84.24 x 190.08 um (1,560 sites by 704 rows), so the
-       row is 389 um and fits.
-     - ``tools/check_floorplan`` on utilization, channel widths and outline
-       ratio
+     - The partition core was sized so that the row fits. Sized again from the
+       first synthesis, it is 116.856 x 263.52 um, in a row of 545.832 um.
+     - ``make check-top`` on channel widths and outline ratio, ``make
+       check-part`` on utilization (open at 60.63% on droute 5)
    * - R10
      - A K/V packet for a line that the order does not allow yet waited for
        that line forever, and the stream hung without an error.
@@ -136,8 +137,8 @@ Second round
      - A correctly ordered K/V packet waits until its line is free. Only a
        packet whose place in the stream is wrong is dropped.
      - ``+test=workload``: the first row tile runs with ``aln_valid`` never
-       low, K/V packets wait for their lines (FIGURE drain_wait_cycles 173) and
-       every result matches
+       low, K/V packets wait for their lines (173 cycles of waiting in the bench
+       figure ``drain_wait_cycles``) and every result matches
    * - S2
      - The three-beat state record left 22 or 23 bits for the accumulator,
        which overflows after 8 or 16 tiles of a long axis.
@@ -182,31 +183,36 @@ Third round
      - Covered by
    * - T1
      - The next reset level runs from the controller in the west column to
-       ``u_part3``'s reset register, about 445 um in one cycle, against the rule
+       ``u_part3``'s reset register, up to about 470 um in one cycle, against the rule
        of about 250 um a cycle, and the top's own logic reset spans as far.
      - Serious
      - None in the RTL. The rule is for buses, and this is one net to each
-       register, buffered along its length. At global route it meets 0.980 ns
-       with 175.0 ps to spare into ``u_part3``'s register and 43.2 ps from that
-       register into the partition, and no reset path is among the top's worst.
-     - ``runs/top-closure-1.rst``; sign-off ``slack`` once the top is routed
+       register, buffered along its length. At the global route of commit
+       ``7838875`` it kept 175.0 ps into ``u_part3``'s register and 43.2 ps from
+       that register into the partition. In groute 23 the worst setup path
+       starts at ``u_reset/logic_reset``, set by the top's own clock skew
+       (``top-closure-8``).
+     - Sign-off ``slack`` once the top is routed
    * - T2
      - The plan still described the banks as centred in height, and with the
-       stacks on the south edge the write data and read address run about
-       300 um from the port band to the lower banks.
+       stacks on the south edge the write data and read address run up to
+       about 260 um from the port band to the lower banks.
      - Moderate
      - The floorplan section describes the south stacks and the units under
-       the port band. At global route the worst path into a bank keeps 34.5 ps
-       (write data of the south-west bank), and the partition's worst paths lie
-       in the state update.
-     - ``runs/part-closure-1.rst``; sign-off ``slack``
+       the port band. At the global route of commit ``7838875`` the worst path
+       into a bank kept 34.5 ps (write data of the south-west bank), and the
+       partition's worst paths lay in the state update.
+     - Partition sign-off ``slack`` (passes on droute 5, ``part-closure-8``)
    * - T3
      - The bus table leaves out the run from the alignment pin registers to the
        word registers beside each partition's load pins, about 330 um.
      - Moderate
-     - None in the RTL. The top's timing at global route has no violating path
-       on it; the worst are in the output gate.
-     - ``runs/top-closure-1.rst``; sign-off ``slack``
+     - None in the RTL at the time. This run is now the top's worst setup path.
+       One half-select register of the query buffer selects 512 mux bits of
+       the four ports' router words, and its path into the port-3 words
+       misses by 27.3 ps at groute 26 (``top-closure-9``). A copy
+       of the register for each port needs an RTL change, and the item is open.
+     - Sign-off ``slack`` of the top
    * - T4
      - The ECO limit of 5% had no stated denominator, and a literal count over
        all instances would admit about twice the changes.
@@ -225,7 +231,7 @@ Third round
        integration notes gave an older size, and the planned sizes lie below the
        first synthesis without a stated basis.
      - Minor
-     - The row is 545.832 um in a core 546.048 um wide; the notes give the LEF
-       outline; the plan says that the size check counts cells without buffers
-       and tie cells.
+     - The row is 545.832 um in a core 546.048 um wide. The notes give the LEF
+       outline, and the plan says that the size check counts cells without
+       buffers and tie cells.
      - ``make check-top``

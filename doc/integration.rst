@@ -120,8 +120,8 @@ At power-up you must hold both resets low for these times with both clocks
 running. A core reset alone stops the streams and loses the tile pass in
 progress, and the sequencer must then restart with a first round that carries
 all its K/V ahead of its queries. A register-port reset alone leaves the streams
-and the registers untouched. The exact sequences are in the interface
-specification.
+and the registers untouched. The exact sequences are given in Attention engine
+interface, section Resets.
 
 With ``test_mode`` high the reset synchronizers are bypassed. You must keep
 ``test_mode`` and ``scan_en`` low in functional mode.
@@ -181,8 +181,8 @@ partition supply pins and the top's cells, and 0.5% for each partition. The
 chip's own drop above the feed points is not part of it. The grid is designed
 for the 1.06 GHz workload, because it stays frozen for the ECO revision. The
 macros draw 97 mW in all (16 fakeram_256x128 at 5 mW in the partitions, one in
-the top, and two fakeram7_64x256 at 6 mW). The logic power comes from the power
-reports of the sign-off runs.
+the top, and two fakeram7_64x256 at 6 mW). The grid was sized with the logic
+power of the first synthesis, and the sign-off runs report the measured power.
 
 
 Views handed over
@@ -204,7 +204,7 @@ for the other without changing the chip.
    * - LEF
      - Outline, pins, blockages on M1 to M9, supply pins on M9
    * - Liberty
-     - Timing of the ports at SS, 0.63 V, 100 C and at FF, 0.77 V, 0 C
+     - Timing of the ports at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
    * - Netlist
      - Verilog netlist with scan
    * - SPEF
@@ -231,6 +231,6 @@ Twelve engines
 The chip carries twelve engines, each a placement of the same views. Each has
 its own sequencer on its north edge, its own register port, clocks, resets and
 27 scan chains, and its own feed points. Per chip that is 228 macros and about
-4.5 million cells and 2.28 mm2 of engine area (estimates from the first
+4.5 million cells and 2.27 mm2 of engine area (estimates from the first
 synthesis and floorplan). The engines share nothing inside, so their registers
 and streams are independent.

@@ -4,9 +4,8 @@ Attention engine interface
 
 The engine takes an alignment stream and a pair-bias stream in and returns a
 result stream, all three valid/ready on ``clk``. A request/acknowledge register
-port on ``reg_clk`` controls it and reports status. This document gives
-everything you can observe at these ports, and it is meant to be complete
-enough to verify the engine from. ``LANES`` is 16 unless stated.
+port on ``reg_clk`` controls it and reports status. ``LANES`` is 16 unless
+stated.
 
 
 Ports
@@ -402,7 +401,7 @@ leaves the state unchanged, and an axis whose keys are all masked ends with
 ``sum = 0`` and an output of 0. Whenever any key of the axis is unmasked the sum
 is at least 128, so the limit on ``R`` acts only for a sum of 1 to 64, which
 only a record that the engine did not write can carry. An axis is at most 512
-tiles long, and within that length the sum stays below 2^21 and the accumulator
+tiles long, and within that length the sum stays at most 2^20 and the accumulator
 fits 28 bits without saturation.
 
 The ``sat16`` of the finish can act in an ordinary stream, because the floors in
@@ -672,8 +671,9 @@ least 16 ``clk`` cycles (15.1 ns at 0.943 ns). That is longer than one
 ``reg_clk`` period, so the ``reg_clk`` domain samples the core acknowledge low
 at least once before it lifts the block, and a core acknowledge from before the
 reset cannot acknowledge an access after it. The control flops of every
-pipeline, including the partitions, reset in one cycle, and the partitions get their reset at most 2 cycles after
-the top logic. The 5 ``reg_clk`` periods cover the 4 periods of step 3 with one
+pipeline, including the partitions, reset in one cycle. The partition reset
+registers switch with the top's logic reset, and the logic inside a partition
+follows at most 2 cycles later through its port flop. The 5 ``reg_clk`` periods cover the 4 periods of step 3 with one
 to spare.
 
 Register-port reset
@@ -714,7 +714,8 @@ Transfers in flight
        write takes effect after reset.
    * - ``rst_n``
      - Register access acknowledged before step 3, which can be up to about
-       32 ns after ``rst_n`` falls
+       44 ns after ``rst_n`` falls (3 ``clk`` periods, 1 cycle and 4
+       ``reg_clk`` periods)
      - Complete and not repeated, even if ``reg_req`` stays high. ``reg_ack``
        falls at step 3, and the write's effect is reset with the register
        file.
@@ -753,7 +754,7 @@ The four ``attn_part`` copies are internal. Their ports are listed here because
 they are the boundary of the partition's own sign-off and testbench. Every input
 is registered at the port except the static and test inputs (``part_id``,
 ``test_mode``, ``scan_en`` and ``scan_in``), and every output comes from a flop.
-At the ``ld`` and ``out`` ports ready is a registered permission: a word may be
+At the ``ld`` and ``out`` ports ready is a registered permission. A word may be
 sent in cycle t only if ready was high in cycle t - 2 at the port, and the
 receiver drops ready while it still has room for 4 more words.
 

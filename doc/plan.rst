@@ -31,7 +31,8 @@ also carries a 16-bit key mask, because the last tile of an axis is often partly
 padding. A masked key gets weight 0 and cannot set the maximum.
 
 The arithmetic is fixed-point and bit exact, so the reference model, the RTL and
-the testbench agree on every bit. It is given in the interface specification.
+the testbench agree on every bit. It is given in Attention engine interface,
+section Arithmetic.
 
 
 Partitioning and throughput
@@ -75,10 +76,11 @@ twice the planned size (160,000 and 84,000 cells). The estimate scaled the
 engine with its lanes, but most of a partition's cells do not: the four state
 slots hold 3,584 accumulator bits in all, with their write and read selection,
 and the value accumulator, the state update and the drain are sized by the
-record of a query (896 bits), not by the lane count. Nothing was cut or padded
+accumulator of a query's state record (896 bits), not by the lane count. Nothing was cut or padded
 to meet either figure. Sign-off's size check counts cells without buffers and
-tie cells, which gave 77,130 for the routed partition (``runs/signoff-1.rst``)
-against the planned 80,000.
+tie cells, which gave 77,130 for the routed partition of an earlier RTL
+(``runs/signoff-1.rst``) against the planned 80,000, and the check passes on
+droute 5 of the frozen RTL (``runs/part-closure-8.rst``).
 
 Each partition has ``LANES`` multiply-accumulate lanes. The legal values are 12
 to 20 except 19, and the width is 16. The first synthesis gives 83,766 cells per
@@ -414,8 +416,8 @@ come back into the core domain. So no port accepts a transfer while the logic
 behind it is in reset, and a register access is not acknowledged on a result
 the reset erased. The sequence, the minimum lengths (64 ``clk`` and 5
 ``reg_clk`` periods for ``rst_n``, 4 ``reg_clk`` and 8 ``clk`` periods for
-``reg_rst_n``) and what happens to a transfer in flight are specified in the
-interface specification.
+``reg_rst_n``) and what happens to a transfer in flight are specified in
+Attention engine interface, section Resets.
 
 The reset controller itself has no reset. While ``rst_n`` is low its next state
 depends only on the synchronized reset and the synchronized block, and its hold
@@ -508,7 +510,7 @@ column of about 79 um holds the rotation network, the lanes, the score and
 value datapaths and the softmax, so every bank pin faces the logic that reads
 it. The state slots, the state update and the drain take the full width of
 the upper 88 um, under the port band. Their two selection trees read all 3,584
-slot bits with different strides and need more wiring than any other part, and
+accumulator bits of the slots with different strides and need more wiring than any other part, and
 in a first floorplan with the stacks centred in height, squeezed between the
 upper banks, they held most of the router's violations (``runs/part-closure-1.rst``).
 The bank write data and the read address now run from the port band to the
@@ -566,7 +568,7 @@ strip is 73.98 um tall, which leaves 13.5 um of routing rows above and below the
 46.8 um buffers, and the west column is widened to 39.312 um to keep the outline
 at 1.6:1. A first
 floorplan with a 62.64 um strip overflowed global routing above the partitions
-and missed 0.980 ns by 260 ps after placement. Its low utilization leaves room for the buffers and
+and missed 0.980 ns by 260 ps after placement (``runs/top-place.rst``, place 1). Its low utilization leaves room for the buffers and
 pipeline stages of the spine, where about 650 stream pins fan out to four
 partitions and the results return to the same edge. The top routes on M1 to M7
 and crosses the partitions on M7. M8 and M9 carry power only. Each
@@ -656,8 +658,9 @@ two levels add, so the limit is shared out.
      - 2.25%
      - 2.25 x 1.039 x 1.05 = 2.45%
 
-The partition's share follows its measured drop of 0.26% at 0.980 ns
-(``runs/signoff-1.rst``), and the top takes the rest.
+The partition's share covers its measured drop of 0.348% at 0.980 ns and
+0.361% at 0.943 ns (``runs/part-closure-8.rst``, ``runs/eco.rst``), and the top
+takes the rest.
 
 The grid is frozen for the ECO rounds, but at 0.943 ns the logic draws about 4%
 more current (0.980 / 0.943 = 1.039) and the ECO may touch up to 5% of the
@@ -737,8 +740,9 @@ The inside figure is the period less the external delay and the setup
 uncertainty. The scan ports keep 90% inside, because a chain of the top's own
 flops can end across the block from its pin. In func mode the core scan inputs
 (``scan_in[0]`` to ``scan_in[25]``) have no setup check, because every flop that
-they reach samples SI only while ``scan_en`` is high. Flat timing proves this on
-the netlists in func mode, and their hold checks stay. Before this exception, the
+they reach samples SI only while ``scan_en`` is high. Flat timing checks this on
+the netlists in func mode (``make scan-proof-selftest`` shows the check failing
+on planted inputs), and their hold checks stay. Before this exception, the
 scan input paths to the far partitions, about 450 um from the west pins, were the
 top's worst setup paths at global route (-15.9 ps into ``u_part3`` in groute 21,
 ``top-closure-7.rst``). Every stream port has its register under the pin, so the inside
@@ -777,6 +781,7 @@ database's digest, so you must sign off the start database before a round.
      - Result
    * - ``make part-eco``
      - ``build/part-eco1``: database, netlist, SPEF, SDC and GDS of the partition
+       (the signed-off round ran with ``PART_ECO_BUILD=build/part-eco1s``)
    * - ``make top-eco``
      - ``build/top-eco1``: the partition's timing views from its round, then the
        top's database, netlist, SPEF, SDC and GDS
@@ -789,10 +794,12 @@ database's digest, so you must sign off the start database before a round.
 
 A round first moves the cells on the paths within 5 ps of setup one threshold
 faster, in rounds against sign-off's parasitics (``flow/common/vt_swap.tcl``),
-skipping and then taking back any swap that costs hold. A swap changes no wire,
-so a round that needs nothing more keeps the base's routing and runs no routing
-session. Otherwise it repairs slew and capacitance, then setup by threshold swaps
-and sizing, and adds buffers only where those are not enough. Hold is repaired last,
+skipping and then taking back any swap that costs hold, and then the capture
+registers of the paths still failing. A swap changes no wire, so the round keeps
+the base's routing and runs no routing session. By default both levels stop
+there. With ``PART_ECO_EDITS=all`` the partition's round goes on to repair slew
+and capacitance, then setup by threshold swaps and sizing, and adds buffers only
+where those are not enough. Hold is repaired last,
 with 6 ps of margin in the partition and 5 ps in the top. Only added and resized
 cells are legalized, because every other cell is locked during detailed placement.
 The decaps within 3 um of those cells are removed first to make room, and they are
@@ -812,15 +819,12 @@ capacitance per um, in rounds that each read the incremental global route of the
 own changes. The detailed route (``make part-route``) then runs to the router's
 end. Setup is mended on the extraction by threshold swaps alone
 (``make part-swap``, ``flow/part/swap.tcl``), which move no cell and change no
-wire. An earlier flow also repaired the routed partition twice in the way of the
-ECO round above and routed the repaired netlist again whole, because the router
-does not check corner spacing against wires held as special wiring and sign-off
-found 1,819 such misses on the nets that the repairs rerouted; that took two
-detailed routes of about 3 h 45 min each (``part-closure-7.rst``). The timing ECO
-round's routing holds other nets in the same way, so it meets the same limit.
+wire. The router does not check corner spacing against wires held as special
+wiring (1,819 misses in ``runs/part-closure-5.rst``), and the ECO round's
+routing holds other nets in the same way, so it meets the same limit.
 
 ``tools/eco_count.tcl`` counts the instances that were added, removed, resized,
-swapped to another threshold or moved, against the base database and over all
+swapped to another threshold, moved or rewired, against the base database and over all
 rounds. Fillers, decaps and taps are counted neither in the changes nor in the
 base, and the stage fails when the changes exceed 5% of the base's other
 instances. The partition's round changes all four copies alike.

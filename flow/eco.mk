@@ -51,7 +51,8 @@ $(PART_ECO_BUILD)/edits.txt: part-force
 
 $(PART_ECO_BUILD)/stamps/eco: $(PART_ECO_BUILD)/edits.txt $(PART_ECO_START) $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef \
     $(dir $(PART_ECO_PARASITICS))report.json constraints/attn_part.sdc flow/part/session.tcl flow/part/eco_1.tcl \
-    flow/common/vt_swap.tcl flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py tools/eco_count.tcl part-force
+    flow/common/vt_swap.tcl flow/eco.tcl flow/common/annotation.tcl flow/eco_route.sh flow/eco_route.tcl \
+    flow/common/def_wires.py tools/eco_count.tcl part-force
 	$(part_stamp)
 
 $(TOP_ECO_BUILD)/stamps/views: $(PART_ECO_BUILD)/final.odb $(PART_ECO_BUILD)/final.spef constraints/attn_part.sdc \
@@ -61,7 +62,7 @@ $(TOP_ECO_BUILD)/stamps/views: $(PART_ECO_BUILD)/final.odb $(PART_ECO_BUILD)/fin
 $(TOP_ECO_BUILD)/stamps/eco: $(TOP_ECO_START) $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef \
     $(dir $(TOP_ECO_PARASITICS))report.json $(TOP_ECO_VIEWS)/attn_part_slow.lib $(TOP_ECO_VIEWS)/attn_part_fast.lib \
     constraints/attn_engine.sdc flow/top/eco_1.tcl flow/top/timing.tcl flow/top/libraries.tcl flow/eco.tcl \
-    flow/common/vt_swap.tcl tools/eco_count.tcl part-force
+    flow/common/vt_swap.tcl flow/common/annotation.tcl tools/eco_count.tcl part-force
 	$(part_stamp)
 
 # Repair the partition and count its changes

@@ -1,5 +1,7 @@
 # Timing ECO bookkeeping
 
+source [file join [file dirname [info script]] common annotation.tcl]
+
 # Read sign-off's parasitics of the start database
 # A sign-off run lists a digest of every file that it read in report.json beside its
 # parasitics folder, so the parasitics are taken only from a run on this very database.
@@ -37,7 +39,12 @@ proc eco_read_parasitics {start_db folder corners} {
     read_spef {*}$corner_option $spef
     puts "eco: $corner corner parasitics from $spef"
   }
-  report_parasitic_annotation
+  lassign [unannotated_loaded_drivers] missing partial
+  puts "eco: [llength $missing] loaded drivers without parasitics, $partial partly annotated"
+  if {[llength $missing] || $partial} {
+    error "eco: [llength $missing] loaded drivers without parasitics (for example\
+      [join [lrange $missing 0 4] {, }]) and $partial partly annotated"
+  }
 }
 
 # Names of instances and nets that hold a slash as part of the name

@@ -1,6 +1,7 @@
 # Flat timing across the partitions
 
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] .. flow common annotation.tcl]
 set check_name flat_timing
 
 set mode [setting TIMING_MODE func]
@@ -82,48 +83,11 @@ if {$part_spef ne ""} {
 }
 
 # Count the drivers without parasitics
-# A driver whose net has no load, such as a clock tree's dummy load, is left out, because
-# extraction writes no such net.
 if {$top_spef ne "" || $part_spef ne ""} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set section ""
-  set sections 0
-  set missing {}
-  set partial 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
-      incr sections
-      if {$section ne "unannotated"} {
-        set partial $count
-      }
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq "" || $section ne "unannotated"} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
-    } elseif {[llength [get_ports -quiet $name]]} {
-      set net [get_nets -quiet $name]
-    } else {
-      stop "cannot read this line of the parasitic annotation report: '$line'"
-    }
-    if {$net in {"" NULL}} {
-      continue
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {![llength $loads] && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      continue
-    }
-    lappend missing $name
+  if {[catch {unannotated_loaded_drivers} result]} {
+    stop $result
   }
-  if {$sections != 2} {
-    stop "cannot read the parasitic annotation report: [string range [string trim $annotation] 0 400]"
-  }
+  lassign $result missing partial
   puts "flat_timing: [llength $missing] loaded drivers without parasitics, $partial partly annotated"
   if {[llength $missing]} {
     puts "  for example [join [lrange $missing 0 9] {, }]"

@@ -1,9 +1,9 @@
 # Threshold swaps that change no wire
-#
+
 # A swap keeps the footprint and pin shapes, so no cell moves and no wire changes. The
 # resizer's own swap (repair_timing -sequence vt_swap) crashed in the global router's
 # callback from odb::dbInst::swapMaster on a routed partition, so the swaps are made here.
-# Both commands need eco_slvt_share and eco_report_slack from flow/eco.tcl.
+# The procs below use eco_slvt_share and eco_report_slack from flow/eco.tcl.
 
 # Tell a cell of the clock network: one that drives a clock net
 # A timing path's pins include its launch clock's buffers, whose swap would move the tree.
@@ -120,10 +120,12 @@ proc vt_swap_paths {block corner setup_margin hold_margin slvt_cap reannotate st
 # corner one threshold faster. A faster register needs less setup time, where the swaps above
 # take only the cells that drive a path. The register's inputs must keep hold_margin of hold,
 # and the paths that it launches, which it makes a little faster, must meet hold before and
-# after the swap; a swap that fails hold on the extraction is taken back. Returns the number
-# of registers left swapped.
-proc vt_swap_capture {corner hold_margin reannotate stage} {
+# after the swap. A swap that fails hold on the extraction is taken back, and no swap to SLVT
+# takes the share past slvt_cap. Returns the number of registers left swapped.
+proc vt_swap_capture {block corner hold_margin slvt_cap reannotate stage} {
   set db [ord::get_db]
+  lassign [eco_slvt_share $block] slvt cells
+  set slvt_limit [expr {int($slvt_cap * $cells)}]
   set swaps {}
   foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
       -endpoint_path_count 1 -slack_max 0] {
@@ -132,7 +134,11 @@ proc vt_swap_capture {corner hold_margin reannotate stage} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem vt]} {
       continue
     }
-    set master [$db findMaster ${stem}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+    set target [expr {$vt eq "R" ? "L" : "SL"}]
+    if {$target eq "SL" && $slvt >= $slvt_limit} {
+      continue
+    }
+    set master [$db findMaster ${stem}_ASAP7_75t_$target]
     if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
       continue
     }
@@ -148,6 +154,9 @@ proc vt_swap_capture {corner hold_margin reannotate stage} {
     if {$held} {
       lappend swaps [list $inst [$inst getMaster] $cell]
       $inst swapMaster $master
+      if {$target eq "SL"} {
+        incr slvt
+      }
     }
   }
   uplevel #0 $reannotate

@@ -97,9 +97,9 @@ eco_report_slack "eco start" $corners
 # Keep unbuildable cells out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
 
-# Bar SLVT when the round could cross the limit
-# A round changes at most 5% of the cells, so with that much headroom below 32% every
-# swap to SLVT is safe.
+# Cap the SLVT share
+# The swaps stop at 31% of the cells, one point under the limit. A round changes at most 5%
+# of the cells, so with less headroom than that below 32% the share is held where it stands.
 lassign [eco_slvt_share $block] slvt cells
 puts [format "eco: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 set slvt_cap 0.31
@@ -125,7 +125,7 @@ vt_swap_paths $block slow $setup_margin $hold_margin $slvt_cap $reannotate "eco 
 # Swap the capture registers of the paths still failing
 # On the base the swaps above stopped at -1.4 ps with every data cell SLVT and the capture
 # register LVT.
-vt_swap_capture slow $hold_margin $reannotate "eco capture"
+vt_swap_capture $block slow $hold_margin $slvt_cap $reannotate "eco capture"
 eco_report_slack "eco capture swaps" $corners
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \

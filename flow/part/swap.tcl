@@ -1,15 +1,4 @@
 # Partition threshold swaps on the routed database
-#
-# Times the routed partition on its extracted wires and mends setup by threshold swaps
-# alone. A swap keeps the cell's footprint and pin shapes, so no cell moves and no wire
-# changes, and the routing stays as the router left it. The stage stops if any other kind
-# of change appears. Hold is mended the same way, by swaps one threshold slower. Slew is
-# reported, not repaired, since its repair adds or resizes cells and so needs new wiring.
-
-# Two sessions (SWAP_PHASE): extract writes the extraction and saves nothing; swap times on
-# it and swaps. A swap in the session that had extracted crashed in the global router's
-# callback (odb::dbInst::swapMaster), as the repair stage's extraction has a session of its
-# own too.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/../eco.tcl
@@ -17,8 +6,12 @@ source [file dirname [info script]]/../common/vt_swap.tcl
 set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
 read_db $build_dir/routed.odb
+
+# Extract in a session of its own
+# A swap in the session that had extracted crashed in the global router's callback
+# (odb::dbInst::swapMaster). The platform ships one rule set, so both corners read the same
+# parasitics.
 if {$::env(SWAP_PHASE) eq "extract"} {
-  # The platform ships one rule set, so both corners read the same parasitics.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/swap_start.spef
@@ -31,11 +24,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
-# Routing layers as in the repair stage
+# Routing layers as in the global-route stage
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Time on the extraction
-# The estimate from placement comes first, as in the repair stage. A swap re-estimates the
+# The estimate from placement comes first. A swap re-estimates the
 # nets of the swapped cell from placement, but the wires do not change, so reading the
 # extraction again after each round gives exact timing.
 estimate_parasitics -placement

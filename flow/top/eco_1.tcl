@@ -40,9 +40,9 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text found]} {
 eco_report_slack "eco start" $top_corners
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# Bar SLVT when the round could cross the limit
-# A round changes at most 5% of the cells, so with that much headroom below 32% every
-# swap to SLVT is safe.
+# Cap the SLVT share
+# The swaps stop at 31% of the cells, one point under the limit. A round changes at most 5%
+# of the cells, so with less headroom than that below 32% the share is held where it stands.
 lassign [eco_slvt_share $block] slvt cells
 puts [format "eco: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 set slvt_cap 0.31
@@ -60,7 +60,7 @@ if {$slvt + 0.05 * $cells > 0.32 * $cells} {
 set record [eco_record $block]
 set hold_margin 6
 vt_swap_paths $block slow 5 $hold_margin $slvt_cap $reannotate "eco swap" $top_corners 10
-vt_swap_capture slow $hold_margin $reannotate "eco capture"
+vt_swap_capture $block slow $hold_margin $slvt_cap $reannotate "eco capture"
 foreach corner {fast slow} {
   vt_swap_hold $block $corner 2 5 $reannotate "eco hold" $top_corners
 }

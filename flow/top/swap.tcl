@@ -1,17 +1,4 @@
 # Top threshold swaps on the routed database
-#
-# Times the routed top on its extracted wires and mends setup by threshold swaps, and hold by
-# swaps one threshold slower, as the partition's swap stage does (flow/part/swap.tcl). A swap
-# keeps the cell's footprint and pin shapes, so no cell moves and no wire changes. The stage
-# stops if any other kind of change appears.
-#
-# Why: the routed groute 17 read -29.4 ps of setup at SS and -27.2 ps of hold at FF on its
-# extraction, against -6.7 and +0.5 ps on its global route (top-closure-7); the estimate is
-# closer now, but a few picoseconds either way stay after routing.
-#
-# Two sessions (SWAP_PHASE): extract writes the extraction and saves nothing; swap times on
-# it and swaps. In the partition a swap in the session that had extracted crashed in the
-# global router's callback (odb::dbInst::swapMaster).
 
 set script_dir [file dirname [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -24,8 +11,12 @@ source $script_dir/../common/vt_swap.tcl
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 
+
+# Extract in a session of its own
+# In the partition a swap in the session that had extracted crashed in the global router's
+# callback (odb::dbInst::swapMaster). The platform ships one rule set, so both corners read
+# the same parasitics.
 if {$::env(SWAP_PHASE) eq "extract"} {
-  # The platform ships one rule set, so both corners read the same parasitics.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/5_2_swap_start.spef

@@ -69,7 +69,7 @@ $(TOP_BUILD)/stamps/groute: $(TOP_BUILD)/4_cts.odb flow/top/groute.tcl flow/top/
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl flow/top/timing.tcl top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/swap: $(TOP_BUILD)/5_route.odb flow/top/swap.tcl flow/top/timing.tcl flow/top/libraries.tcl \
-    flow/eco.tcl flow/common/vt_swap.tcl top-always
+    flow/eco.tcl flow/common/annotation.tcl flow/common/vt_swap.tcl top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_2_swapped.odb $(wildcard $(PART_GDS)) flow/top/final.tcl flow/top/timing.tcl \
     flow/common/net_names.tcl \
