@@ -27,9 +27,8 @@ TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/attn_part,.lef _slow.lib _typi
 part-eco: $(PART_ECO_BUILD)/final.gds
 
 # Round 2 starts from round 1's database, with the parasitics of round 1's sign-off run
-# The script is round 1's: threshold swaps first, and the resizer and an ECO route only if
-# the swaps leave a miss. Round 1's ECO route drew one changed net 50 ps long at SS, past the
-# placement estimate on which the round had judged it (runs/eco.rst).
+# The script is round 1's, with threshold swaps alone unless PART_ECO_EDITS=all lets the
+# resizer and an ECO route follow.
 # A round that sign-off leaves open still gives its parasitics, so only a run without them fails.
 PART_ECO1_SIGNOFF := build/signoff/part-eco1
 $(PART_ECO1_SIGNOFF)/report.json $(PART_ECO1_SIGNOFF)/parasitics/SS.spef $(PART_ECO1_SIGNOFF)/parasitics/FF.spef &: \

@@ -19,7 +19,7 @@ set spef_file [setting CLOCK_SPEF build/$level/final_$corner.spef]
 set views [setting CLOCK_VIEWS build/top/views]
 
 # Limits in ps, by corner
-# Skew is held to 10% of the core period. The insertion delay is held to half the period, so
+# Skew is held to 98 ps, 10% of the base period. The insertion delay is held to half of it, so
 # that the 5% derates on a boundary path's unshared clock cost at most 5% of it, and the
 # boundary spread to the partition's 30 ps early input budget.
 set skew_limit [dict get {slow 98 fast 98} $corner]

@@ -17,7 +17,6 @@ def round_half_up(x, name, index):
     fraction = x - math.floor(x)
     if abs(fraction - 0.5) < HALF_MARGIN:
         sys.exit(f"error: {name}[{index}] = {x!r} lies within {HALF_MARGIN} of a half")
-    # Round exact halves up
     return int(math.floor(x + 0.5))
 
 

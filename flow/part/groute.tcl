@@ -1,15 +1,4 @@
 # Partition global routing and repair on the global-route estimate
-#
-# Reads the clock-tree database, routes globally, repairs slew, capacitance, setup and hold
-# on the global-route estimate with the fitted layer capacitance, legalizes, puts decaps in
-# the rows and writes groute.odb.
-#
-# The partition is routed in detail once. The flow of part-closure-5 and part-closure-6
-# routed the clock-tree netlist, repaired it twice on the extraction, and then removed every
-# wire and routed the repaired netlist again with the repair below: two detailed routes of
-# about 3 h 45 min each. The second route's repair on the global-route estimate with the
-# fitted capacitance came within 8.9 ps of the extraction (part-closure-6), so the routed
-# repairs are left out and this stage does that repair from the clock-tree netlist.
 
 source [file dirname [info script]]/session.tcl
 set build_dir $::env(PART_BUILD)
@@ -41,7 +30,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Derate the layers by their use
 # M2 carries the cells' pin access, and the router's violations after a uniform 0.25 were
 # mostly M2 end-of-line and short errors, so M2 keeps half of its tracks free. M3 was the
-# busiest layer at 59% while M6 carried 10%, so long wires are pushed upwards.
+# busiest layer at 59% while M6 carried 11.7% (part-closure-6), so long wires are pushed
+# upwards.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2

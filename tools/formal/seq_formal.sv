@@ -65,7 +65,7 @@ module seq_formal (
   always_comb begin
     if (!reset_done) assume (reset);
 
-    // the reset controller holds the core in reset for 16 cycles or more
+    // hold every reset for at least three cycles
     if (reset_length != 2'd0 && reset_length != 2'd3) assume (reset);
     if (reset_done && !reset) begin
       // reads only with a valid step
