@@ -22,7 +22,7 @@ PART_ECO_OUTPUTS = $(addprefix $(PART_ECO_BUILD)/final.,odb def v spef sdc)
 TOP_ECO_OUTPUTS = $(addprefix $(TOP_ECO_BUILD)/final.,odb def v spef sdc)
 TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/attn_part,.lef _slow.lib _typical.lib _fast.lib)
 
-.PHONY: part-eco part-eco2 top-eco top-eco-views signoff-eco signoff-part-eco signoff-top-eco handoff-eco eco-count-selftest
+.PHONY: part-eco part-eco2 top-eco top-eco-views signoff-eco flat-timing-eco signoff-part-eco signoff-top-eco handoff-eco eco-count-selftest
 
 part-eco: $(PART_ECO_BUILD)/final.gds
 
@@ -139,11 +139,18 @@ signoff-top-eco: $(TOP_ECO_BUILD)/final.gds
 
 signoff-eco:
 	@failed=""; \
-	for target in signoff-part-eco signoff-top-eco; do \
+	for target in signoff-part-eco signoff-top-eco flat-timing-eco; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
-	echo "signoff-eco: both levels passed"
+	echo "signoff-eco: both levels and flat timing passed"
+
+# Time the revision flat, both netlists with their SPEF
+flat-timing-eco: $(PART_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.gds
+	CORE_PERIOD=$(ECO_PERIOD) $(MAKE) --no-print-directory flat-timing CHECKS_BUILD=build/checks-eco \
+	  CHECKS_TOP_NETLIST=$(TOP_ECO_BUILD)/final.v CHECKS_PART_NETLIST=$(PART_ECO_BUILD)/final.v \
+	  CHECKS_TOP_SPEF_SLOW=$(TOP_ECO_BUILD)/final.spef CHECKS_TOP_SPEF_FAST=$(TOP_ECO_BUILD)/final.spef \
+	  CHECKS_PART_SPEF_SLOW=$(PART_ECO_BUILD)/final.spef CHECKS_PART_SPEF_FAST=$(PART_ECO_BUILD)/final.spef
 
 # Hand-off views of the revision
 # The same views as the base revision's, from the last round, in a folder of their own.
