@@ -84,6 +84,7 @@ groute 27          attn_engine  global route      -16.5     -63.2     +2.2      
 droute 6           attn_engine  detailed route    n/a       n/a       n/a        0           5,758    n/a         top-closure-9.rst
 eco 1              attn_part    ECO route         -12.2     -40.4     +4.2       n/a         8        n/a         eco.rst
 eco 1s             attn_part    threshold swaps   +1.3      0         +2.6       n/a         0        n/a         eco.rst
+droute 7           attn_engine  detailed route    n/a       n/a       n/a        0           0        n/a         top-closure-10.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
@@ -135,7 +136,8 @@ Eco 1 and eco 1s are rounds of the 0.943 ns revision on droute 5, timed at 0.943
 sign-off; eco 1's DRC count is sign-off's corner-spacing markers (25 more in its routing check).
 Groute 25 of the top ran on views of droute 5; its droute 5 was killed for memory in its fourth
 iteration, and its DRC count is the router's after the third; droute 6 (groute 26) had not
-ended, and its count is the router's after the second.
+ended, and its count is the router's after the second. Droute 7 routed groute 26 to 0
+violations, and its stage then stopped before writing the database.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the main figures
 of the last recorded run of each level, which the ``record`` check compares
