@@ -189,8 +189,21 @@ What failed or went unchecked
 -----------------------------
 
 The project's floorplan check fails on utilization (60.63%, 52 to 56%
-allowed). The scan shift and four-state simulations of the netlist did not run
-on droute 5, and the top has not run on its views. The estimate read setup
+allowed). The four-state simulation of the netlist did not run on droute 5,
+because it needs a top netlist on the same views. The estimate read setup
 41.1 ps (droute 4) and 66.8 ps (droute 5) above the extraction, against 8.9 ps
 in ``part-closure-6.rst``; the swap stage made up the difference both times,
 but the cause was not looked for.
+
+Scan shift on droute 5
+----------------------
+
+``make scan-shift-part`` on droute 5's netlist first failed on chain 0, because
+the bench took a false marker in the chain's unloaded contents. With the marker
+search keeping the best-matching place (commit ``49df06e``) all five chains
+shift straight through::
+
+   scan: chain 0: 1956 flops traced, marker after 1956 shifts, straight, 105 bits compared, 0 differ
+   scan: chain 4: 1956 flops traced, marker after 1956 shifts, straight, 105 bits compared, 0 differ
+   scan: 5 chains checked, 0 errors
+   SCAN PASS
