@@ -3,7 +3,7 @@
 
 Fits one capacitance and one resistance per unit length for each routing layer, by least
 squares over the signal nets, and prints them beside the platform's estimate values.
-Usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef [MAX_NETS]
+Usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef
 """
 
 import re
@@ -59,8 +59,6 @@ def read_spef_totals(path):
     """Return total capacitance (fF) and summed resistance (ohm) for each net."""
     totals = {}
     names = {}
-    cap_scale = 1.0
-    res_scale = 1.0
     with open(path) as source:
         text = source.read()
     unit = re.search(r"\*C_UNIT\s+(\S+)\s+(\S+)", text)
@@ -88,7 +86,7 @@ def read_spef_totals(path):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef [MAX_NETS]")
+        sys.exit("usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef")
     print("fit: reading", sys.argv[1], flush=True)
     lengths = read_def_lengths(sys.argv[1])
     print("fit: reading", sys.argv[2], flush=True)
