@@ -115,8 +115,9 @@ Every open item that a check reports stands in `signoff/pending` with its figure
 
 Release 1.0 has not been cut. It needs the top's sign-off in both revisions, `signoff run
 --release` on every level and revision, and a clean-checkout `make signoff`. The partition's
-base revision passes a whole sign-off run, and its `--release` run is recorded in
-`runs/signoff-release.rst` once it ends.
+base revision passes its release run (SIGNOFF PASS, 28 checks, `runs/signoff-release.rst`,
+commit `bd751f9`), which also lists what that run leaves unjudged (DRC on 65 of 324 windows,
+LVS traced without a device deck, SRAM power taken from the limits).
 
 ## Using the repository
 
