@@ -10,7 +10,7 @@ Partition, base revision
 ------------------------
 
 ``signoff run signoff/attn_part.toml --release -j 3 --out
-build/signoff/attn_part-release`` at commit ``bd751f9`` on droute 5 (flow
+build/signoff/attn_part-release`` at commit ``9ed8259`` on droute 5 (flow
 ``8d7b1a1``), beside the top's detailed route, took 62 minutes::
 
    SIGNOFF PASS attn_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
@@ -31,3 +31,18 @@ at FF, 66.6 mW, IR 0.348%). The run's notes say what it did not judge:
 
 The project's own floorplan check still fails on utilization (60.63%), which
 this run does not judge.
+
+Partition, ECO revision
+-----------------------
+
+``signoff run signoff/attn_part_eco.toml --release -j 3 -D build=build/part-eco1s
+--out build/signoff/part-eco1s-release`` at commit ``aaaec4c`` on round 1 of
+``eco.rst`` (flow ``7ae837d``), beside the top's detailed route, took 60
+minutes::
+
+   SIGNOFF PASS attn_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal those of the recorded run (setup +1.3 ps at SS, hold +2.6 ps
+at FF, 68.4 mW at 0.943 ns). The frozen check (six items against droute 5) and
+the period goal pass as well. The run leaves the same things unjudged as the
+base's, and the same four mutants survive.

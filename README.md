@@ -114,10 +114,10 @@ Every open item that a check reports stands in `signoff/pending` with its figure
 ## Release 1.0
 
 Release 1.0 has not been cut. It needs the top's sign-off in both revisions, `signoff run
---release` on every level and revision, and a clean-checkout `make signoff`. The partition's
-base revision passes its release run (SIGNOFF PASS, 28 checks, `runs/signoff-release.rst`,
-commit `bd751f9`), which also lists what that run leaves unjudged (DRC on 65 of 324 windows,
-LVS traced without a device deck, SRAM power taken from the limits).
+--release` on every level and revision, and a clean-checkout `make signoff`. Both revisions of
+the partition pass their release runs (SIGNOFF PASS, 28 and 30 checks, commits `9ed8259` and
+`aaaec4c`, `runs/signoff-release.rst`). The record lists what those runs leave unjudged (DRC on
+65 of 324 windows, LVS traced without a device deck, SRAM power taken from the limits).
 
 ## Using the repository
 
