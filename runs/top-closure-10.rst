@@ -54,4 +54,59 @@ to the repository cannot reach a running stage.
 Droute 8
 --------
 
-The same global route, routed again from commit ``9ed8259`` on 12 threads.
+The same global route was routed again from a checkout of commit ``9ed8259`` on
+12 threads. Every iteration gave the same count as droute 7 (24,813, 5,758,
+4,449, 302, 32, 13, 11, 11, 12 and 0), in 2 h 58 min and 27.4 CPU hours at a
+peak of 19.4 GB (19.9 GB for the session)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 27:26:15, elapsed time = 02:57:34, memory = 14809.95 (MB), peak = 19391.45 (MB)
+   route: 0 DRC violations after detailed route, 0 antenna violations
+
+Swaps and final stage
+---------------------
+
+On its own extraction the routed top read -78.8 ps of setup at SS, against
+-27.3 ps at global route, and -5.2 ps of hold at FF. The swap stage (4.6
+minutes) met both with threshold swaps alone, and moved the drivers of slow
+nets one threshold faster::
+
+   swap start slow: setup wns -78.8 ps, tns -173.2 ps, hold wns 13.7 ps, tns 0.0 ps
+   swap start fast: setup wns 259.2 ps, tns 0.0 ps, hold wns -5.2 ps, tns -37.8 ps
+   swap round 1, 47 cells swapped slow: setup wns 21.4 ps, tns 0.0 ps, hold wns 13.7 ps, tns 0.0 ps
+   swap hold round 1, 96 cells swapped fast: setup wns 259.2 ps, tns 0.0 ps, hold wns 1.2 ps, tns 0.0 ps
+   swap: 277 drivers swapped for slew
+   swap: 0 added, 0 removed, 0 resized, 368 swapped, 0 moved, 0 rewired
+
+The final stage (5.2 minutes) reads::
+
+   final: setup at 980 ps (slow), wns 21.4 ps, tns 0.0 ps
+   final: setup at 943 ps (slow), wns -15.6 ps, tns -125.5 ps
+   final: hold at slow, wns 14.1 ps, tns 0.0 ps
+   final: hold at fast, wns 2.3 ps, tns 0.0 ps
+   final: slow clk, mean register arrival 827.6 ps
+   final: slow u_part0/clk arrival 507.5 ps, with the view's insertion 841.9 ps
+   final: fast clk, mean register arrival 511.2 ps
+   final: fast u_part0/clk arrival 326.3 ps, with the view's insertion 542.7 ps
+
+==========================  ============  =============  ========
+Figure                      Groute 26     Routed, start  Final
+==========================  ============  =============  ========
+Setup WNS at SS, 0.980 ns   -27.3 ps      -78.8 ps       +21.4 ps
+Setup WNS at SS, 0.943 ns   n/a           n/a            -15.6 ps
+Hold WNS at FF              +7.6 ps       -5.2 ps        +2.3 ps
+Threshold swaps             0             0              368
+==========================  ============  =============  ========
+
+Thirty-one pins are still over the 320 ps slew limit at SS, up to 347.8 ps
+(``u_router/place7256/A``), all in the load router's word selection and on bit
+19 of the first result FIFO's entries. The flow's own drop analysis in the final
+stage, with its own feed, reads 3.68% on VDD and 3.24% on VSS, which is not
+sign-off's figure.
+
+.. image:: attn_engine-routed.png
+   :width: 480
+
+*Droute 8 after the final stage: the strip with the pair-bias bank and the two
+buffers along the north edge, the four partitions below it (supply grid not
+drawn).*

@@ -15,7 +15,7 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 
 <img src="runs/attn_engine-routed.png" width="480" alt="attn_engine after detailed routing">
 
-*The routed top level of an earlier run (signoff-1): the strip with the pair-bias bank and the two buffers along the north edge, the four partitions in a row below it (supply grid not drawn).*
+*The routed top level (droute 8): the strip with the pair-bias bank and the two buffers along the north edge, the four partitions in a row below it (supply grid not drawn).*
 
 ## Status
 
@@ -28,10 +28,12 @@ does not yet have a sign-off run on the signed-off partition.
 - Partition, ECO revision: round 1 on droute 5 swaps the threshold of 417 cells (0.44%) and
   changes no wire, and `signoff run signoff/attn_part_eco.toml --record` (flow `7ae837d`) gives
   SIGNOFF PASS at 0.943 ns (`runs/eco.rst`).
-- Top, base revision: on the signed-off partition's views, groute 26 (flow `dc63c93`) routed
-  to 0 violations in 2 h 54 min (droute 7, `runs/top-closure-10.rst`), but that stage stopped
-  before it wrote the database, and droute 8 repeats the route. The last sign-off run of the top
-  is on groute 17 with an earlier partition (`runs/top-closure-7.rst`).
+- Top, base revision: on the signed-off partition's views, groute 26 routes to 0 violations
+  in 2 h 58 min on 12 threads (droute 8, flow `9ed8259`, `runs/top-closure-10.rst`), and
+  368 threshold swaps on its extraction take setup at SS from -78.8 ps to +21.4 ps and hold at
+  FF from -5.2 ps to +2.3 ps. Thirty-one pins stay over the slew limit. Its sign-off run has
+  not ended; the last one of the top is on groute 17 with an earlier partition
+  (`runs/top-closure-7.rst`).
 - Top, ECO revision: not built, because its round starts from the top's signed-off base.
 
 The RTL is frozen at commit `2b16922` (the partition's RTL since `8cecb6a`).
@@ -53,8 +55,8 @@ typical-only fakeram views, so those paths are estimates.
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | 32,768 | bench `+test=workload` in the partition's sign-off runs (`runs/signoff.csv`) |
 | Setup at SS with 5% OCV and 30 ps uncertainty, partition | +11.0 ps | +1.3 ps | partition sign-off (part-closure-8), eco 1s (eco.rst) |
 | Hold at SS and FF, partition | +3.1 ps at FF | +2.6 ps at FF | as above |
-| Setup, top | open: -27.3 ps at global route (groute 26, top-closure-9); -29.4 ps at SS in the sign-off of the routed groute 17 (top-closure-7) | not built | top sign-off |
-| Hold, top | open: +7.6 ps at FF at global route (groute 26); -27.2 ps at FF on the routed groute 17 | not built | top sign-off |
+| Setup, top | +21.4 ps at SS on the flow's extraction of droute 8 after swaps, sign-off open | -15.6 ps on the same base, before any round | final stage (top-closure-10) |
+| Hold, top | +2.3 ps at FF on the flow's extraction of droute 8, sign-off open | not built | final stage (top-closure-10) |
 | Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top open, 88.4 ps on the routed groute 17 | partition passes, 37.0 ps against 47.2 ps | sign-off `slack`, `clocks` |
 | Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.348%; top 2.34% VDD and 2.32% VSS on the routed groute 17 | partition 0.361% | sign-off `ir` (part-closure-8, eco.rst, top-closure-7) |
 | SLVT at most 32% of cells | partition 20.4% (droute 5), top 18.7% (groute 26) | partition 20.7% | `make check-part`, `make check-top`, eco 1s |
@@ -63,7 +65,7 @@ typical-only fakeram views, so those paths are estimates.
 | Channels between partitions at most 12 um | 10.152 um | unchanged | `make check-top` on groute 26 |
 | Streams on the north edge in the sequencer's order, register port and clocks on the west | 646 and 143 pins, pass | unchanged | `make check-top` on groute 26 |
 | Partitions on M1 to M6, top on M1 to M7 | partition passes (droute 5); top open | unchanged | `make check-part`, sign-off `routing` |
-| Detailed routing without violations | partition 0 (droute 5); top 0 after 10 iterations (droute 7), database lost | no wire changed | part-closure-8, top-closure-10 |
+| Detailed routing without violations | partition 0 (droute 5); top 0 after 10 iterations (droute 8) | no wire changed | part-closure-8, top-closure-10 |
 | DRC and LVS clean | partition passes; top open | partition passes | sign-off `drc`, `lvs` |
 | Equivalence, bench on the netlists, crossings | partition passes; top open | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | 6 of 6 tests at each level | same RTL | CI run at `c6437b9` |
@@ -78,8 +80,11 @@ typical-only fakeram views, so those paths are estimates.
 
 Every open item that a check reports stands in `signoff/pending` with its figure.
 
-- Top sign-off, the top's ECO round and flat timing. They follow droute 8. The top's open
+- Top sign-off, the top's ECO round and flat timing. They run on droute 8. The top's open
   sign-off rows in `signoff/pending` still give the routed groute 17's figures.
+- Slew at the top. Thirty-one pins of the load router's word selection and of bit 19 of the
+  first result FIFO stay over the 320 ps limit at SS (up to 347.8 ps) after the swaps, and
+  a fix needs buffers, which the swap stage does not add.
 - The top's worst setup path. One half-select register of the query buffer selects 512 mux
   bits of the four ports' router words, and its path into the port-3 words misses by 27.3 ps
   at global route (groute 26, `runs/top-closure-9.rst`). A copy of the register for each port
