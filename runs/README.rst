@@ -86,6 +86,7 @@ eco 1              attn_part    ECO route         -12.2     -40.4     +4.2      
 eco 1s             attn_part    threshold swaps   +1.3      0         +2.6       n/a         0        n/a         eco.rst
 droute 7           attn_engine  detailed route    n/a       n/a       n/a        0           0        n/a         top-closure-10.rst
 droute 8           attn_engine  final stage       +21.4     0         +2.3       0           0        n/a         top-closure-10.rst
+eco 1              attn_engine  threshold swaps   +7.7      0         +2.3       n/a         n/a      n/a         eco.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,

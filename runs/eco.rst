@@ -3,7 +3,7 @@ ECO rounds at 0.943 ns
 
 The rounds of the 0.943 ns revision start from the routed base database of each
 level. The partition's base is droute 5 of ``part-closure-8.rst``, which passed
-sign-off at 0.980 ns; the top has no signed-off base yet. Trials 1 to 4 tested
+sign-off at 0.980 ns, and the top's is droute 8 of ``top-closure-10.rst``. Trials 1 to 4 tested
 the round's script on earlier routed databases of the partition, and round 1
 below is the first on the signed-off base.
 
@@ -316,11 +316,42 @@ Power (workload)         66.6 mW at 0.980   68.4 mW at 0.943
 Sign-off                 PASS at 0.980      PASS at 0.943
 =======================  =================  ==============================
 
-The round is counted by ``tools/eco_coun    tcl`` against the base (417 of 94,753
-instances, all threshold swaps), and sig    off's frozen check keeps the ports,
-logic, clock tree, pins, pin order and o    line of the base. Hold at FF is +2.6 ps,
-below the round's own 6 ps margin, which    as meant for flat timing; flat timing on
-this round and the top's rounds did not     n, since the top has no signed-off base.
+The round is counted by ``tools/eco_count.tcl`` against the base (417 of 94,753
+instances, all threshold swaps), and sign-off's frozen check keeps the ports,
+logic, clock tree, pins, pin order and outline of the base. Hold at FF is +2.6 ps,
+below the round's own 6 ps margin, which was meant for flat timing.
+
+Round 1, top
+------------
+
+The top's base is droute 8 of ``top-closure-10.rst`` after its swap and final
+stages. Its round (``flow/top/eco_1.tcl``, the same threshold swaps as the
+partition's round, on the partition's revised views) ran from a checkout of
+commit ``77b9c3c``, with the parasitics of a sign-off run limited to extraction
+(``signoff run signoff/attn_engine.toml --only parasitics --out
+build/signoff/attn_engine-pex``, the same database). It took 5.3 minutes at
+5.4 GB::
+
+   eco start slow: setup wns -15.6 ps, tns -125.5 ps, hold wns 14.1 ps, tns 0.0 ps
+   eco start fast: setup wns 231.2 ps, tns 0.0 ps, hold wns 2.3 ps, tns 0.0 ps
+   eco swap round 1, 104 cells swapped slow: setup wns -3.6 ps, tns -3.7 ps, hold wns 14.1 ps, tns 0.0 ps
+   eco swap round 2, 17 cells swapped slow: setup wns 7.7 ps, tns 0.0 ps, hold wns 14.1 ps, tns 0.0 ps
+   eco capture: 0 capture registers swapped, 0 taken back for hold
+   eco: 0 added, 0 removed, 0 resized, 121 swapped, 0 moved, 0 rewired
+   eco: 11026 of 57540 cells SLVT (19.2%, at most 32%)
+   eco_count: 121 instances changed, 0.21% of the base's 57547 (at most 5%)
+   eco_count: PASS
+
+=======================  =================  ==============================
+Figure                   Base (droute 8)    Round 1, swaps only
+=======================  =================  ==============================
+Setup at SS (0.943 ns)   -15.6 ps           +7.7 ps
+Setup TNS                -125.5 ps          0
+Hold at SS / FF          +14.1 / +2.3 ps    +14.1 / +2.3 ps
+Cells changed            0                  121 threshold swaps (0.21%)
+Wires changed            none               none
+SLVT share               19.1%              19.2%
+=======================  =================  ==============================
 
 What failed or went unchecked
 -----------------------------
@@ -329,5 +360,5 @@ Round 1 with the resizer and the ECO route (``build/part-eco1``) stays a failed
 trial: its ECO route cannot see corner spacing against held wires. The swaps-only
 round has 1.3 ps of setup margin at SS; the next round that needs more than
 threshold swaps needs an ECO route that checks corner spacing against the held
-nets. The project's own scan shift and four-state runs did not run on this round's
-netlist; threshold swaps change no connection.
+nets. The project's own scan shift and four-state runs did not run on either
+round's netlist, whose connections the swaps leave as they were.
