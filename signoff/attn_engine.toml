@@ -119,6 +119,13 @@ to = ["u_registers.error", "u_registers.hold", "u_registers.scratch", "u_crossin
 reason = "access fields held from one reg_clk cycle before the request rises until it falls; the core uses them only behind the synchronized request"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan inputs into the partitions' chains, untimed for setup in func because every register that they reach there samples SI with scan_en held at 0; shift times them at 10 ns"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_crossing.read_hold"]
 to = ["u_crossing.reg_rdata"]
