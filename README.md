@@ -19,8 +19,9 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 
 ## Status
 
-The design is not signed off. The partition passes sign-off in both revisions, and the top
-does not yet have a sign-off run on the signed-off partition.
+The design is not signed off. The partition passes sign-off in both revisions. The top's
+sign-off runs on the signed-off partition fail on 29 pins over the slew limit and on a
+crossing entry that was added after them.
 
 - Partition, base revision: droute 5 (flow `8d7b1a1`) routes to 0 violations in 2 h 51 min on
   12 threads, and `signoff run signoff/attn_part.toml --record` (flow `b0629f3`) gives SIGNOFF
@@ -30,11 +31,13 @@ does not yet have a sign-off run on the signed-off partition.
   SIGNOFF PASS at 0.943 ns (`runs/eco.rst`).
 - Top, base revision: on the signed-off partition's views, groute 26 routes to 0 violations
   in 2 h 58 min on 12 threads (droute 8, flow `9ed8259`, `runs/top-closure-10.rst`), and
-  368 threshold swaps on its extraction take setup at SS from -78.8 ps to +21.4 ps and hold at
-  FF from -5.2 ps to +2.3 ps. Thirty-one pins stay over the slew limit. Its sign-off run has
-  not ended; the last one of the top is on groute 17 with an earlier partition
-  (`runs/top-closure-7.rst`).
-- Top, ECO revision: not built, because its round starts from the top's signed-off base.
+  368 threshold swaps take setup at SS from -78.8 ps to +21.4 ps and hold at FF from -5.2 ps to
+  +2.3 ps. `signoff run signoff/attn_engine.toml --record` (commit `77b9c3c`) gives SIGNOFF
+  FAIL: setup, hold, clocks, IR, DRC, LVS and levels pass, slew fails on 29 pins, and the
+  partitions' scan inputs were an unlisted crossing (now listed; a run of that check alone
+  passes).
+- Top, ECO revision: round 1 on droute 8 swaps 121 cells (0.21%) and takes setup at
+  0.943 ns from -15.6 ps to +7.7 ps (`runs/eco.rst`); its sign-off run is recorded there.
 
 The RTL is frozen at commit `2b16922` (the partition's RTL since `8cecb6a`).
 
@@ -55,36 +58,43 @@ typical-only fakeram views, so those paths are estimates.
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | 32,768 | bench `+test=workload` in the partition's sign-off runs (`runs/signoff.csv`) |
 | Setup at SS with 5% OCV and 30 ps uncertainty, partition | +11.0 ps | +1.3 ps | partition sign-off (part-closure-8), eco 1s (eco.rst) |
 | Hold at SS and FF, partition | +3.1 ps at FF | +2.6 ps at FF | as above |
-| Setup, top | +21.4 ps at SS on the flow's extraction of droute 8 after swaps, sign-off open | -15.6 ps on the same base, before any round | final stage (top-closure-10) |
-| Hold, top | +2.3 ps at FF on the flow's extraction of droute 8, sign-off open | not built | final stage (top-closure-10) |
-| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top open, 88.4 ps on the routed groute 17 | partition passes, 37.0 ps against 47.2 ps | sign-off `slack`, `clocks` |
-| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.348%; top 2.34% VDD and 2.32% VSS on the routed groute 17 | partition 0.361% | sign-off `ir` (part-closure-8, eco.rst, top-closure-7) |
-| SLVT at most 32% of cells | partition 20.4% (droute 5), top 18.7% (groute 26) | partition 20.7% | `make check-part`, `make check-top`, eco 1s |
+| Setup, top | +21.4 ps at SS (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
+| Hold, top | +2.3 ps at FF (droute 8) | +2.3 ps at FF | as above |
+| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top passes, 33.7 ps | partition passes, 37.0 ps against 47.2 ps | sign-off `slack`, `clocks` |
+| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.348%; top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361% | sign-off `ir` (part-closure-8, eco.rst, top-closure-10) |
+| SLVT at most 32% of cells | partition 20.4% (droute 5), top 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
 | Partition utilization 53% | 60.63% on droute 5, open (at most 56%) | unchanged | `make check-part` (part-closure-8) |
-| Outline 1.6:1, long side north, die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | unchanged | `make check-top` on groute 26 |
-| Channels between partitions at most 12 um | 10.152 um | unchanged | `make check-top` on groute 26 |
-| Streams on the north edge in the sequencer's order, register port and clocks on the west | 646 and 143 pins, pass | unchanged | `make check-top` on groute 26 |
-| Partitions on M1 to M6, top on M1 to M7 | partition passes (droute 5); top open | unchanged | `make check-part`, sign-off `routing` |
+| Outline 1.6:1, long side north, die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | unchanged | `make check-top` on droute 8 |
+| Channels between partitions at most 12 um | 10.152 um | unchanged | `make check-top` on droute 8 |
+| Streams on the north edge in the sequencer's order, register port and clocks on the west | 646 and 143 pins, pass | unchanged | `make check-top` on droute 8 |
+| Partitions on M1 to M6, top on M1 to M7 | both pass (droute 5, droute 8) | unchanged | `make check-part`, `make check-top` |
 | Detailed routing without violations | partition 0 (droute 5); top 0 after 10 iterations (droute 8) | no wire changed | part-closure-8, top-closure-10 |
-| DRC and LVS clean | partition passes; top open | partition passes | sign-off `drc`, `lvs` |
-| Equivalence, bench on the netlists, crossings | partition passes; top open | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
+| DRC and LVS clean | both levels pass | partition passes | sign-off `drc`, `lvs` |
+| Slew, capacitance and fanout | partition passes; top 29 pins over the slew limit at SS (up to 339.5 ps) | partition passes | sign-off `electrical` |
+| Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | 6 of 6 tests at each level | same RTL | CI run at `c6437b9` |
 | Coverage, lines and branches at least 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% | same RTL | CI run at `c6437b9` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI run at `c6437b9` |
 | Scan shift through every chain | partition 5 of 5 chains (droute 5); top open | not run | `make scan-shift` (part-closure-8) |
 | No control output unknown after reset (four-state) | RTL passes; netlists open | open | `make fourstate` |
-| Flat timing across the hierarchy | open (last run on the routed groute 17, top-closure-7) | open | `make flat-timing`, `make flat-timing-eco` |
-| ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%); top not built | `tools/eco_count.tcl` (eco.rst) |
+| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof fails (droute 8 with droute 5) | not run | `make flat-timing` (top-closure-10) |
+| ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
 
 ## What is open
 
 Every open item that a check reports stands in `signoff/pending` with its figure.
 
-- Top sign-off, the top's ECO round and flat timing. They run on droute 8. The top's open
-  sign-off rows in `signoff/pending` still give the routed groute 17's figures.
-- Slew at the top. Thirty-one pins of the load router's word selection and of bit 19 of the
-  first result FIFO stay over the 320 ps limit at SS (up to 347.8 ps) after the swaps, and
-  a fix needs buffers, which the swap stage does not add.
+- Slew at the top. Twenty-nine pins of the load router's word selection and of bit 19 of the
+  first result FIFO stay over the 320 ps limit at SS in sign-off (up to 339.5 ps) after the
+  swaps, and a fix needs buffers and an ECO route, which the swap stage does not add.
+- Flat timing (`runs/top-closure-10.rst`). The net from `u_sequencer/seq_init` into
+  `u_part3` misses setup by 79.2 ps in flat timing while the top's view-based timing meets
+  it, and the scan-input proof finds no SI endpoint for the partitions' scan inputs. The
+  clock check's boundary spread between the partitions' registers and the top's is 95.7 ps at
+  SS and 54.9 ps at FF (at most 30 ps).
+- The top's scan shift and four-state runs on the netlists, and the engine's typical and fast
+  Liberty of the hand-off, were killed for memory beside the sign-off runs and did not run
+  again.
 - The top's worst setup path. One half-select register of the query buffer selects 512 mux
   bits of the four ports' router words, and its path into the port-3 words misses by 27.3 ps
   at global route (groute 26, `runs/top-closure-9.rst`). A copy of the register for each port
@@ -92,8 +102,6 @@ Every open item that a check reports stands in `signoff/pending` with its figure
 - Partition utilization, 60.63% against at most 56% (`runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
-- The top's clock. On the routed groute 17 the port-register skew was 88.4 ps against 49 ps,
-  because the registers behind the input clock gates come early, and no fix has been tried.
 - Rounds that need more than threshold swaps. The partition's round with the resizer and an
   ECO route (`build/part-eco1`) failed sign-off: one rerouted net came out 50 ps long against
   its placement estimate (-12.2 ps), and the ECO route, which holds every other net as special
