@@ -90,7 +90,9 @@ Clocks
 The views assume a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on
 both clocks, so the jitter of your clock at the pin must fit in them. The clock
 insertion delay of ``clk`` to the engine's registers is given in the Liberty
-view, and you balance the chip tree against it. The two clocks have no phase
+view, and you balance the chip tree against it. On the routed base revision the
+mean arrival at the port registers is 828 ps at SS, 627 ps at TT and 511 ps at
+FF (sign-off ``clocks``, ``runs/top-closure-10.rst``). The two clocks have no phase
 relation, and every crossing between them is synchronized inside the engine.
 ``reg_clk`` must run while ``rst_n`` is low, and ``clk`` must run while
 ``reg_rst_n`` is low.
