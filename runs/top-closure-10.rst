@@ -160,11 +160,23 @@ top-level view that met the same path. The scan proof finds that the twenty
 partition scan inputs reach no SI pin held by scan_en in func, which is what
 the crossings check saw; neither cause was looked into further.
 
+The scan shift, the four-state run and the hand-off were first killed for memory
+beside the two sign-off runs and ran again after the base's run had ended.
+``make scan-shift-top`` shifts all 27 chains straight or inverted through the
+routed netlists::
+
+   scan: chain 26: 96 flops traced, marker after 96 shifts, straight, 1965 bits compared, 0 differ
+   scan: 27 chains checked, 0 errors
+   SCAN PASS
+
+``make handoff-base`` (from a checkout of ``77b9c3c``) wrote GDS, netlists,
+SPEF, both modes' SDC, the partition's views and the engine's LEF and Liberty at
+the slow, typical and fast corners, one corner a session, into
+``build/handoff``. The engine's slow view gives 865.3 ps of clock insertion.
+
 What failed or went unchecked
 -----------------------------
 
 The top is not signed off: slew fails on 29 pins, and the crossing entry has
-only passed a run limited to crossings. The scan shift of the top's chains, the
-four-state run on the netlists and ``make handoff`` were killed for memory
-beside the two sign-off runs (the hand-off had written the engine's LEF and its
-slow Liberty), and did not run again.
+only passed a run limited to crossings. ``make flat-timing-shift-fast`` was
+killed for memory after its setup and hold results and did not run again.

@@ -75,7 +75,7 @@ typical-only fakeram views, so those paths are estimates.
 | Bench on RTL | 6 of 6 tests at each level | same RTL | CI run at `c6437b9` |
 | Coverage, lines and branches at least 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% | same RTL | CI run at `c6437b9` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI run at `c6437b9` |
-| Scan shift through every chain | partition 5 of 5 chains (droute 5); top open | not run | `make scan-shift` (part-closure-8) |
+| Scan shift through every chain | partition 5 of 5 chains (droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes; netlists open | open | `make fourstate` |
 | Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof fails (droute 8 with droute 5) | not run | `make flat-timing` (top-closure-10) |
 | ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
@@ -92,9 +92,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   it, and the scan-input proof finds no SI endpoint for the partitions' scan inputs. The
   clock check's boundary spread between the partitions' registers and the top's is 95.7 ps at
   SS and 54.9 ps at FF (at most 30 ps).
-- The top's scan shift and four-state runs on the netlists, and the engine's typical and fast
-  Liberty of the hand-off, were killed for memory beside the sign-off runs and did not run
-  again.
+- Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
+  has not run.
 - The top's worst setup path. One half-select register of the query buffer selects 512 mux
   bits of the four ports' router words, and its path into the port-3 words misses by 27.3 ps
   at global route (groute 26, `runs/top-closure-9.rst`). A copy of the register for each port
