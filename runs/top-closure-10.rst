@@ -169,6 +169,13 @@ routed netlists::
    scan: 27 chains checked, 0 errors
    SCAN PASS
 
+``make fourstate-netlist`` on the same netlists::
+
+   fourstate: 1200 clk and 120 reg_clk samples, outputs known from clk cycle 3 and reg_clk cycle 3
+   fourstate: stream controls unknown in 0 of 1200 clk samples
+   fourstate: reg_ack unknown in 0 of 120 reg_clk samples
+   FOURSTATE PASS
+
 ``make handoff-base`` (from a checkout of ``77b9c3c``) wrote GDS, netlists,
 SPEF, both modes' SDC, the partition's views and the engine's LEF and Liberty at
 the slow, typical and fast corners, one corner a session, into
