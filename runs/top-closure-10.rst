@@ -184,6 +184,23 @@ the slow, typical and fast corners, one corner a session, into
 What failed or went unchecked
 -----------------------------
 
+``make flat-timing-shift-fast`` ran again alone and passed (hold +2.9 ps).
+Flat timing of the 0.943 ns revision (round 1 of both levels, ``eco.rst``), run
+as ``make flat-timing-func-slow`` and ``-func-fast`` with ``CORE_PERIOD=943``
+and the revision's netlists and SPEF (the settings of ``make flat-timing-eco``)::
+
+   FAIL  setup  func  slow WNS   -116.2 ps  TNS     -587.3 ps
+   PASS  hold   func  slow WNS      6.8 ps  TNS        0.0 ps
+   PASS  setup  func  fast WNS    198.2 ps  TNS        0.0 ps
+   PASS  hold   func  fast WNS      0.4 ps  TNS        0.0 ps
+   FAIL  scan   func  fast 26 core scan inputs reach 6 endpoints, 20 not an SI pin held by SE at 0
+
+The worst path is the same ``u_sequencer/seq_init`` into ``u_part3/step_init``.
+
+What failed or went unchecked
+-----------------------------
+
 The top is not signed off: slew fails on 29 pins, and the crossing entry has
-only passed a run limited to crossings. ``make flat-timing-shift-fast`` was
-killed for memory after its setup and hold results and did not run again.
+only passed a run limited to crossings. Flat timing fails in func at SS in both
+revisions on the sequencer's net into ``u_part3``, and its scan-input proof
+fails; the shift mode of the revision was not timed flat.

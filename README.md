@@ -77,7 +77,7 @@ typical-only fakeram views, so those paths are estimates.
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI run at `c6437b9` |
 | Scan shift through every chain | partition 5 of 5 chains (droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
-| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof fails (droute 8 with droute 5) | not run | `make flat-timing` (top-closure-10) |
+| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof fails (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
 | ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
 
 ## What is open
