@@ -353,6 +353,23 @@ Wires changed            none               none
 SLVT share               19.1%              19.2%
 =======================  =================  ==============================
 
+Its sign-off run (``signoff run signoff/attn_engine_eco.toml -j 6 -D
+build=build/top-eco1 -D part_build=build/part-eco1s --record``, commit
+``77b9c3c``, 63 minutes beside the base's run) read::
+
+   SIGNOFF FAIL attn_engine_eco (not signed off): 28 passed; failed: crossings, electrical
+   setup/func/SS 0.007717 ns, hold/func/FF 0.002268 ns
+   port_skew/func/SS/clk 0.033703 ns (at most 0.04715)
+   drop/VDD 2.4211 % (at most 2.5), drop/VSS 2.4034 %
+   total 316.2 mW on the run +test=workload +seed=1 +period_ns=0.943, mode func, corner TT
+   frozen: ports, logic, clock_tree, pins, pin_order, outline, V7 to M9: 0 changes
+   levels: attn_part build/signoff/part-eco1s-release/report.json says PASS
+   goals: period_ns 0.943 (at most 0.943), die_area_um2 1.8932e+05 (at most 1.9e+05)
+
+The two failures are the base's: the same 29 pins over the slew limit, which
+threshold swaps cannot mend, and the partitions' scan inputs as an unlisted
+crossing, which the configuration lists now (the run read it before the entry).
+
 What failed or went unchecked
 -----------------------------
 

@@ -20,6 +20,27 @@ attn_engine,setup_slack_ns,0.021435
 attn_engine,synth_cells,43900
 attn_engine,timed_endpoints,48812
 attn_engine,wire_length_um,720062
+attn_engine_eco,bench_drain_wait_cycles,173
+attn_engine_eco,bench_power_from_ns,34833.8
+attn_engine_eco,bench_power_to_ns,66991.5
+attn_engine_eco,bench_stall_cycles,14968
+attn_engine_eco,bench_tile_cycles,32768
+attn_engine_eco,bench_turn_column_row_cycles,2432
+attn_engine_eco,bench_turn_cycles,2386
+attn_engine_eco,bench_turn_row_column_cycles,2478
+attn_engine_eco,cell_area_um2,9050.81
+attn_engine_eco,core_area_um2,185471
+attn_engine_eco,die_area_um2,189316
+attn_engine_eco,excepted_endpoints,1972
+attn_engine_eco,exceptions,12
+attn_engine_eco,hold_slack_ns,0.002268
+attn_engine_eco,max_delays_ns,10.943
+attn_engine_eco,period_ns,0.943
+attn_engine_eco,power_mw,316.156
+attn_engine_eco,setup_slack_ns,0.007717
+attn_engine_eco,synth_cells,43900
+attn_engine_eco,timed_endpoints,48812
+attn_engine_eco,wire_length_um,720062
 attn_part,bench_drain_wait_cycles,173
 attn_part,bench_power_from_ns,34833.8
 attn_part,bench_power_to_ns,66991.5

@@ -37,7 +37,9 @@ crossing entry that was added after them.
   partitions' scan inputs were an unlisted crossing (now listed; a run of that check alone
   passes).
 - Top, ECO revision: round 1 on droute 8 swaps 121 cells (0.21%) and takes setup at
-  0.943 ns from -15.6 ps to +7.7 ps (`runs/eco.rst`); its sign-off run is recorded there.
+  0.943 ns from -15.6 ps to +7.7 ps. `signoff run signoff/attn_engine_eco.toml --record`
+  gives SIGNOFF FAIL on the base's two items (slew on 29 pins, the scan-input crossing), with
+  setup, hold, IR (2.42%), the frozen check and the period goal passing (`runs/eco.rst`).
 
 The RTL is frozen at commit `2b16922` (the partition's RTL since `8cecb6a`).
 
@@ -60,8 +62,8 @@ typical-only fakeram views, so those paths are estimates.
 | Hold at SS and FF, partition | +3.1 ps at FF | +2.6 ps at FF | as above |
 | Setup, top | +21.4 ps at SS (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
 | Hold, top | +2.3 ps at FF (droute 8) | +2.3 ps at FF | as above |
-| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top passes, 33.7 ps | partition passes, 37.0 ps against 47.2 ps | sign-off `slack`, `clocks` |
-| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.348%; top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361% | sign-off `ir` (part-closure-8, eco.rst, top-closure-10) |
+| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top passes, 33.7 ps | both pass, 37.0 and 33.7 ps against 47.2 ps | sign-off `slack`, `clocks` |
+| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.348%; top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361%, top 2.421% | sign-off `ir` (part-closure-8, eco.rst, top-closure-10) |
 | SLVT at most 32% of cells | partition 20.4% (droute 5), top 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
 | Partition utilization 53% | 60.63% on droute 5, open (at most 56%) | unchanged | `make check-part` (part-closure-8) |
 | Outline 1.6:1, long side north, die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | unchanged | `make check-top` on droute 8 |
@@ -69,8 +71,8 @@ typical-only fakeram views, so those paths are estimates.
 | Streams on the north edge in the sequencer's order, register port and clocks on the west | 646 and 143 pins, pass | unchanged | `make check-top` on droute 8 |
 | Partitions on M1 to M6, top on M1 to M7 | both pass (droute 5, droute 8) | unchanged | `make check-part`, `make check-top` |
 | Detailed routing without violations | partition 0 (droute 5); top 0 after 10 iterations (droute 8) | no wire changed | part-closure-8, top-closure-10 |
-| DRC and LVS clean | both levels pass | partition passes | sign-off `drc`, `lvs` |
-| Slew, capacitance and fanout | partition passes; top 29 pins over the slew limit at SS (up to 339.5 ps) | partition passes | sign-off `electrical` |
+| DRC and LVS clean | both levels pass | both levels pass | sign-off `drc`, `lvs` |
+| Slew, capacitance and fanout | partition passes; top 29 pins over the slew limit at SS (up to 339.5 ps) | partition passes; top the same 29 pins | sign-off `electrical` |
 | Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | 6 of 6 tests at each level | same RTL | CI run at `c6437b9` |
 | Coverage, lines and branches at least 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% | same RTL | CI run at `c6437b9` |
