@@ -20,8 +20,8 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 ## Status
 
 The design is not signed off. The partition passes sign-off in both revisions. The top's
-sign-off runs on the signed-off partition fail on 29 pins over the slew limit and on a
-crossing entry that was added after them.
+sign-off runs on the signed-off partition fail on 29 pins over the slew limit, and on the
+partitions' scan inputs as an unlisted crossing, which the configuration lists since.
 
 - Partition, base revision: droute 5 (flow `8d7b1a1`) routes to 0 violations in 2 h 51 min on
   12 threads, and `signoff run signoff/attn_part.toml --record` (flow `b0629f3`) gives SIGNOFF
