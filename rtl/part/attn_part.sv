@@ -182,8 +182,8 @@ module attn_part #(
   end
 
   // Latch the query context at the first score step.
-  // The score and softmax units read it until 11 cycles after the last score step, which
-  // holds because a value phase of at least 26 cycles separates two score phases.
+  // The score and softmax units read it until 11 cycles after the last score step, and the
+  // top starts the next score phase at least 11 cycles after that step.
   always_ff @(posedge clk) begin
     if (step_valid[1] && !step_pv[1] && step_first[1]) begin
       query_mask              <= step_mask;

@@ -30,6 +30,7 @@ module attn_state_update (
   logic                finish;
   logic [895:0]        slot_pairs;
   logic [55:0]         old_pair;
+  logic [607:0]        value_held;
   logic [37:0]         value_pair;
   logic                read_valid;
   logic                read_pass;
@@ -104,10 +105,19 @@ module attn_state_update (
   assign read_index   = read_pass ? finish_count[4:1] : count[3:0];
   assign factor     = read_pass ? reciprocal[34*slot[0]+:34] : {18'd0, alpha[16*slot+:16]};
 
+  // Hold the value sums of the finished phase. The rescale pass reads them on counts 0 to 15,
+  // and the first step of the next value phase, which restarts the accumulator, can follow
+  // this phase's last step by 6 cycles at 12 lanes and by 17 at 16 lanes.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      value_held <= value_sum;
+    end
+  end
+
   // Read one element pair of the slot and of the value sums
   assign slot_pairs = slot_accumulator[896*slot+:896];
   assign old_pair   = slot_pairs[56*read_index+:56];
-  assign value_pair = value_sum[38*read_index+:38];
+  assign value_pair = value_held[38*read_index+:38];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
