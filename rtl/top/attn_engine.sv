@@ -239,7 +239,6 @@ module attn_engine #(
   logic [255:0] buffer_wdata;
   logic         query_valid;
   logic [1:0]   query_part;
-  logic         query_half;
   logic [8:0]   query_base;
   logic [255:0] query_data;
   logic         query_take;
@@ -269,7 +268,6 @@ module attn_engine #(
     .buffer_wdata       (buffer_wdata),
     .query_valid        (query_valid),
     .query_part         (query_part),
-    .query_half         (query_half),
     .query_base         (query_base),
     .query_data         (query_data),
     .query_take         (query_take),
@@ -317,7 +315,6 @@ module attn_engine #(
     .beat_free         (beat_free),
     .query_valid       (query_valid),
     .query_part        (query_part),
-    .query_half        (query_half),
     .query_base        (query_base),
     .query_data        (query_data),
     .query_take        (query_take),

@@ -15,7 +15,6 @@ module attn_load_router #(
 
   input  logic         query_valid,
   input  logic [1:0]   query_part,
-  input  logic         query_half,
   input  logic [8:0]   query_base,
   input  logic [255:0] query_data,
   output logic         query_take,
@@ -53,6 +52,7 @@ module attn_load_router #(
     logic         held_clock;
     logic         word_clock;
     logic         query_here;
+    logic         query_half;
 
     assign query_here = query_valid && query_part == 2'(p);
     assign send_query[p] = permit[p] && query_here;
@@ -79,6 +79,17 @@ module attn_load_router #(
             beat_valid[p] <= 1'b0;
           end
         end
+      end
+    end
+
+    // Count the halves of the query words sent to this port
+    // The query buffer sends each part to one port, low half first. Each port counts its own
+    // halves, so that the word-select nets stay within the port.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        query_half <= 1'b0;
+      end else if (send_query[p]) begin
+        query_half <= !query_half;
       end
     end
 

@@ -29,7 +29,6 @@ module attn_query_buffer #(
 
   output logic         query_valid,
   output logic [1:0]   query_part,
-  output logic         query_half,
   output logic [8:0]   query_base,
   output logic [255:0] query_data,
   input  logic         query_take,
@@ -96,6 +95,7 @@ module attn_query_buffer #(
   // Read the four heads of each query into the load router
   logic [5:0]              load_query;
   logic                    loading;
+  logic                    query_half;
   logic [2:0]              read_head;
   logic                    read_wait;
   logic [5:0]              query_written_count;

@@ -8,7 +8,6 @@ module router_formal (
   input logic [255:0] beat_data,
   input logic         query_valid,
   input logic [1:0]   query_part,
-  input logic         query_half,
   input logic [8:0]   query_base,
   input logic [255:0] query_data,
   input logic         kv_line_done,
@@ -46,7 +45,6 @@ module router_formal (
         assume ($stable(beat_base));
         assume ($stable(query_valid));
         assume ($stable(query_part));
-        assume ($stable(query_half));
         assume ($stable(query_base));
         assume ($stable(kv_line_done));
         assume ($stable(state_done));
