@@ -24,16 +24,18 @@ and last pin centers are 309.6 um apart, which leaves about 120.4 um to each
 corner of the outline.
 
 The register port, the clocks, the resets and the scan pins are on the west
-edge, on M4 at a 0.48 um pitch and centered on the edge, in this order from
-north to south:
+edge, on M4 at a 0.96 um pitch, in this order from north to south:
 
-#. ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
+#. ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_we``
 #. ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[31]``
-#. ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``
+#. ``reg_rdata[0]`` to ``reg_rdata[31]``
 #. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
 #. ``scan_in[0]`` to ``scan_in[26]``, ``scan_out[0]`` to ``scan_out[26]``
 
-These are 143 pins over 68.2 um. The south and east edges have no pins.
+These 143 pins start just over 2 um below the pair-bias bank in the north-west
+corner. The first pin center is at y = 255.036 um and the last at y = 118.716 um
+from the south-west corner, so the pins span 136.32 um. The south and east edges
+have no pins.
 
 You must place the engine unmirrored and unrotated (R0). A mirrored engine would
 reverse the north pin order against the sequencer.
@@ -48,11 +50,11 @@ assume the following external delays, as fractions of the ``clk`` period.
      - External delay
      - At 0.980 ns
      - At 0.943 ns
-   * - ``aln_valid``, ``aln_data`` in, ``aln_ready`` out
+   * - ``aln_valid``, ``aln_data`` in
      - 40%
      - 0.392 ns
      - 0.377 ns
-   * - ``bias_valid``, ``bias_data`` in, ``bias_ready`` out
+   * - ``bias_valid``, ``bias_data`` in
      - 45%
      - 0.441 ns
      - 0.424 ns
@@ -60,6 +62,10 @@ assume the following external delays, as fractions of the ``clk`` period.
      - 40%
      - 0.392 ns
      - 0.377 ns
+   * - ``aln_ready``, ``bias_ready`` out
+     - 50%
+     - 0.490 ns
+     - 0.472 ns
    * - Register port, in and out
      - 50% of 10 ns
      - 5.0 ns
@@ -95,7 +101,9 @@ mean arrival at the port registers is 828 ps at SS, 627 ps at TT and 511 ps at
 FF (sign-off ``clocks``, ``runs/top-closure-10.rst``). The two clocks have no phase
 relation, and every crossing between them is synchronized inside the engine.
 ``reg_clk`` must run while ``rst_n`` is low, and ``clk`` must run while
-``reg_rst_n`` is low.
+``reg_rst_n`` is low. Outside the resets, ``reg_clk`` may stop while no register
+access is in flight. The streams run without it, and the port works again once
+it restarts.
 
 
 Resets

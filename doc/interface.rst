@@ -241,7 +241,7 @@ throughput.
 * During a round, the K/V of the next round's line l travel as one KV packet
   after each of the 16 QUERY packets of line l + 2, with ``pos`` equal to the
   index of that query in its line. The K/V of the next round's lines 14 and 15
-  follow the QUERY packets of that round's lines 0 and 1.
+  follow the QUERY packets of lines 0 and 1 of that next round.
 * The first round after a core reset, and the first round after a change of
   pass direction, has all its 256 KV packets before its first QUERY packet. At a
   change of direction they come after the last QUERY packet of the old
@@ -290,8 +290,11 @@ Decoder rules
    * - Kind 0 or 4 to 15
      - The beat is dropped and ERROR.KIND is set.
    * - CONTROL.HOLD = 1
-     - ``aln_ready`` and ``bias_ready`` stay low. Everything already taken
-       finishes, and results keep flowing.
+     - ``aln_ready`` and ``bias_ready`` stay low. Every packet already taken in
+       full is processed and its results keep flowing, except the QUERY
+       packets of a row pass whose bias block is incomplete. The first score
+       step of that pass waits for the whole block, so those queries finish
+       after HOLD is cleared.
 
 The ``dir`` of a KV packet is compared with that of the last KV packet written,
 and a dropped packet does not count. The first KV packet after a core reset has
@@ -302,10 +305,17 @@ positions) is still in use, and state beats wait until their record slot has
 drained. These waits are only back-pressure and change no result.
 
 The engine does not check that a KV packet's ``dir`` matches the pass that
-reads it. A QUERY packet must come after the K/V of its line, and every line
-that is loaded must be read by later QUERY packets. The replacement order
-guarantees both. A stream that breaks them gives undefined results for the
-affected queries and can stall until a core reset, without an error flag.
+reads it, nor the three rules below, which the replacement order keeps.
+
+* A QUERY packet must come after the K/V of its line.
+* Every line that is loaded must be read by later QUERY packets.
+* A KV packet must come after the last QUERY packet of the line that it
+  overwrites, and at a change of direction after the last QUERY packet of the
+  old direction. An earlier KV packet waits for its line to become FREE, which
+  needs the QUERY packet behind it.
+
+A stream that breaks them gives undefined results for the affected queries and
+can stall until a core reset, without an error flag.
 
 
 Bias stream
@@ -322,7 +332,10 @@ filled is free. A row tile pass uses the next complete block, and its first
 score step waits until all 128 words have arrived. The buffer is freed when the
 last score step of that tile pass is done, so the bias stream can run up to two
 blocks ahead of the row pass that is running. The order of bias words against
-alignment beats is free.
+alignment beats is free, but you must drive the two streams independently. A
+sender that waits on one stream while it holds back the other can stop for good,
+because a third block waits for the last score step of the row pass two blocks
+earlier, and a row pass waits for its own block.
 
 
 Arithmetic
@@ -558,9 +571,11 @@ Bits that the table does not name read 0 and ignore writes. Other addresses
 read 0 and ignore writes, as do writes to RO registers. No read has a side
 effect. STATUS.BUSY is high while a tile pass is open, while the decoder is
 inside a packet, or while a query that has been taken has not yet returned all
-its result beats. The count behind TILE_CYCLES saturates at 0xFFFFFFFF. A
-write of 1 to an ERROR bit clears it and a write of 0 has no effect. Only a core
-reset clears the counters.
+its result beats. The count behind TILE_CYCLES saturates at 0xFFFFFFFF. An
+ERROR bit is set when the decoder takes the offending header, which is at the
+latest when the second beat after that header is transferred. A write of 1 to an
+ERROR bit clears it and a write of 0 has no effect. Only a core reset clears the
+counters.
 
 An access is carried out in one ``clk`` cycle. A read returns the value at the
 start of that cycle, before any update in the same cycle, and the engine holds
@@ -604,7 +619,8 @@ No port accepts a transfer while the logic behind it is in reset. The stream
 ports close before the core logic enters reset and open one cycle after it
 leaves, and ``reg_ack`` stays low while either side of the register port is in
 reset. At the ports this gives the windows below, where edges are counted from
-the first edge that samples the pin at its new level.
+the first edge that samples the pin at its new level. The signals are sampled low
+at every edge of a window.
 
 .. list-table:: Port windows at a reset
    :header-rows: 1
@@ -619,7 +635,8 @@ the first edge that samples the pin at its new level.
    * - ``rst_n``
      - ``reg_ack``
      - From the 7th ``reg_clk`` edge after ``rst_n`` falls for as long as
-       ``rst_n`` is low
+       ``rst_n`` is low. With a ``clk`` period T above 1 ns, from ``reg_clk``
+       edge 7 + ceil(4T / R), where R is the ``reg_clk`` period.
    * - ``reg_rst_n``
      - ``reg_ack``
      - From the 5th ``reg_clk`` edge after ``reg_rst_n`` falls through the 1st
@@ -683,7 +700,9 @@ Register-port reset
 synchronizer, the core side of it. It does not touch the register file or the
 streams. ``reg_ack`` is low and ``reg_req`` is ignored from the cycle in which
 the reset is seen (at most 3 ``reg_clk`` periods after the pin falls). After
-the release the port takes a new request once it has seen the core side idle.
+the release the port takes a new request once it has seen the core side idle. A
+request held high across the release is taken as a new request, carried out once
+and acknowledged.
 
 ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` periods and 8 ``clk``
 periods. The ``reg_clk`` side needs 3 periods to see the reset and 1 to clear
@@ -756,7 +775,9 @@ is registered at the port except the static and test inputs (``part_id``,
 ``test_mode``, ``scan_en`` and ``scan_in``), and every output comes from a flop.
 At the ``ld`` and ``out`` ports ready is a registered permission. A word may be
 sent in cycle t only if ready was high in cycle t - 2 at the port, and the
-receiver drops ready while it still has room for 4 more words.
+receiver drops ready while it still has room for 4 more words. After ``rst_n``
+rises, the partition takes steps and bias words from the first cycle, and load
+words by the permission rule.
 
 .. list-table:: ``attn_part`` ports
    :header-rows: 1
@@ -808,7 +829,9 @@ receiver drops ready while it still has room for 4 more words.
    * - ``seq_mask``, ``seq_bias_en``, ``seq_init``, ``seq_finish``
      - in
      - 16, 1, 1, 1
-     - Key mask (taken at ``seq_first``), bias on, first tile, last tile
+     - Key mask, bias on, first tile, last tile. The key mask and first tile
+       are taken at the first step of the score phase, last tile at the last
+       step of the value phase.
    * - ``out_valid``, ``out_kind``, ``out_data``
      - out
      - 1, 1, 128
@@ -838,18 +861,28 @@ receiver drops ready while it still has room for 4 more words.
      - Reserved, ignored
      -
 
+While ``seq_valid`` is low the other ``seq_`` fields are ignored, ``seq_rd_en``
+included, so no bank is read and no bank write waits. The partition also ignores
+``seq_win_bank[5:4]`` (and ``[3:2]`` at 16 lanes, where the window is one word),
+the address of a bank that is not enabled and the ``ld_addr`` bits that a load
+kind does not name.
+
 A phase of one query is ``HALF`` consecutive steps. Step k has ``seq_offset =
 k * LANES``, and lane i works on byte ``b = seq_offset + i`` of the 512-byte
 stream of the line's 16 vectors when b < 512, which is element ``b & 31`` of key
 ``b >> 5``. Stream word w is half ``w & 1`` of key ``w >> 1``. Bank data arrive
-one cycle after the registered step reaches the SRAM pins. The top issues the
-value phase of a query at least 48 cycles after the last step of its score
-phase, keeps the last value steps of two queries at least 48 cycles apart, and
-starts a score phase at least 11 cycles after the last step of the one before.
-It writes a q or bias buffer only outside the window from the first score step
-that uses it to 8 cycles after the last one. It issues the scores of query n
-(slot n mod 4) only after every output word of query n - 4 has been received and
-the state words of query n have been sent.
+one cycle after the registered step reaches the SRAM pins, and a step can read a
+K/V word sent 20 or more cycles before it. The top issues the value phase of a
+query at least 48 cycles after the last step of its score phase, keeps the last
+value steps of two queries at least 48 cycles apart, starts a score phase at
+least 11 cycles after the last step of the one before, and issues the value
+phase of query n before the score phase of query n + 2. The last rule is needed
+because the weights are held in two buffers by slot parity, and the softmax of
+query n + 2 would overwrite those of query n. The top writes a q or bias buffer
+only outside the window from the first score step that uses it to 8 cycles after
+the last one. It issues the scores of query n (slot n mod 4) only after every
+output word of query n - 4 has been received and the state words of query n have
+been sent.
 
 After the last value step the partition sends the record words 0 to 7 of the
 slot (kind 0) from 30 cycles after that step, or on a last tile 4 output words

@@ -137,8 +137,11 @@ The load on each stream per query slot is at most the following.
 The 34 alignment beats fit in a 64-cycle slot at 16 lanes and in a 52-cycle slot
 at 20 lanes, so the stream does not limit the engine. A round carries at most
 256 x 34 = 8,704 alignment beats in 16,384 cycles. Because the stream is faster
-than the engine, it runs ahead by as many queries as the query buffer holds (16
-positions), and a wait of the stream costs the engine nothing.
+than the engine, it runs ahead of the lanes. On a first tile it runs up to 16
+queries ahead, as many as the query buffer holds, and a short wait of the stream
+costs the engine nothing. On middle and last tiles the state beats of a query
+wait for its record slot, and a partition has four, so the stream runs at most
+about 4 queries ahead and a wait of the stream delays the pass.
 
 Two cases cost time. After a reset, and at every change between row and column
 passes, all 256 K/V packets of the new round (2,304 beats) come before its first
@@ -699,8 +702,10 @@ Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and at FF, 0.77 V,
      - 10 ns
      - 10 ns
 
-The port budgets follow the specification's limits as fractions of the period.
-The ready signals get the budget of their own stream.
+The data ports follow the specification's limits as fractions of the period.
+``aln_ready`` and ``bias_ready`` get 50%, because the sequencer advances its
+stream registers on them in the same cycle, and ``res_ready`` gets 40% like the
+sequencer's other outputs on the north edge.
 
 .. list-table:: Port budgets in func mode
    :header-rows: 1
@@ -710,18 +715,28 @@ The ready signals get the budget of their own stream.
      - Base (ns)
      - ECO (ns)
      - Left inside at base (ns)
-   * - ``aln_valid``, ``aln_data``, ``aln_ready``
-     - 40% input (ready 40% output)
+   * - ``aln_valid``, ``aln_data``
+     - 40% input
      - 0.392
      - 0.377
      - 0.558
-   * - ``bias_valid``, ``bias_data``, ``bias_ready``
-     - 45% input (ready 45% output)
+   * - ``bias_valid``, ``bias_data``
+     - 45% input
      - 0.441
      - 0.424
      - 0.509
-   * - ``res_valid``, ``res_data``, ``res_ready``
-     - 40% output (ready 40% input)
+   * - ``res_valid``, ``res_data``
+     - 40% output
+     - 0.392
+     - 0.377
+     - 0.558
+   * - ``aln_ready``, ``bias_ready``
+     - 50% output
+     - 0.490
+     - 0.472
+     - 0.460
+   * - ``res_ready``
+     - 40% input
      - 0.392
      - 0.377
      - 0.558
@@ -748,10 +763,25 @@ top's worst setup paths at global route (-15.9 ps into ``u_part3`` in groute 21,
 ``top-closure-7.rst``). Every stream port has its register under the pin, so the inside
 path is a short wire and one flop.
 
-The partition boundary is budgeted flop to flop. A partition input or output is
-given an external delay of 65% of the period, which leaves 35% inside the
-partition for the pin-to-flop or flop-to-pin path and 65% to the top for its flop
-and up to 250 um of buffered wire.
+The partition boundary is budgeted flop to flop, against the mean clock arrival
+at the partition's registers. A partition input is given an external delay of
+40% of the period, which leaves 60% inside for the pin-to-flop path. An output is
+given 60%, so its flop-to-pin path must end within 40% of the period. The
+signed-off external delays are 0.392 ns in and 0.588 ns out at 0.980 ns and
+0.377 ns and 0.565 ns at 0.943 ns, with an early input delay of 30 ps.
+
+The top's side of a partition input is the tighter of the two, and the 0.943 ns
+revision sets the wire rule, because the floorplan stays frozen for it. A signal
+must reach the partition pin 377 ps after the partitions' mean clock arrival. The
+spread of 30 ps allowed between the top's port registers and the partitions'
+registers (see Clocks and modes) and about 80 ps of clock-to-output of an
+SDFHx1_ASAP7_75t_L at SS leave about 270 ps for the wire and its buffers. In
+groute 22 the scan input path from the west edge into ``u_part3`` took 296 ps
+from its pin over about 450 um through four SLVT buffers
+(``runs/top-closure-8.rst``), so the budget covers about 400 um of buffered wire.
+The top's rule of at most about 250 um a bus (see Top and outline) stays inside
+it. A partition output leaves the top 60% of the period (565 ps at 0.943 ns) for
+the wire, the setup uncertainty and the setup time of its register.
 
 The running-maximum loop is a 27-bit compare and select that closes in one
 cycle. The bias path to the partition port has a fixed latency of at most 6
