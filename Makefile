@@ -48,7 +48,7 @@ early-top: build/top/1_synth.v build/top/views/attn_part.lef
 
 # Continuous integration
 # The bench and mutants (8 threads) run beside the partition flow (4 threads).
-ci: tables-check model-test docs scan-proof-selftest
+ci: tables-check model-test docs scan-proof-selftest bench-lanes
 	$(MAKE) --no-print-directory -j2 bench part-ci
 	$(MAKE) --no-print-directory early
 

@@ -162,14 +162,12 @@ package attn_tb_model_pkg;
     return result;
   endfunction
 
-  // Normalized output, gated and saturated to INT8
-  function automatic beat_t gated_output(record_t record, beat_t gate);
+  // Finished output before the gate, o[e] in bits [16e+15:16e]
+  function automatic bit [511:0] finished_output(record_t record);
     /* verilator no_inline_task */
-    beat_t result;
+    bit [511:0] result;
     longint sum;
     longint reciprocal;
-    longint normalized;
-    longint gated;
     bit signed [95:0] product;
     sum = record_sum(record);
     reciprocal = (sum == 0) ? 0 : ((64'sd1 <<< 40) / sum);
@@ -181,19 +179,32 @@ package attn_tb_model_pkg;
 
     result = '0;
     for (int e = 0; e < 32; e++) begin
-      if (sum == 0) begin
-        normalized = 0;
-      end else begin
+      if (sum != 0) begin
         product = 96'(record_acc(record, e)) * 96'(reciprocal);
         product = product >>> 32;
         if (product > 32767) begin
-          normalized = 32767;
+          product = 32767;
         end else if (product < -32768) begin
-          normalized = -32768;
-        end else begin
-          normalized = longint'(product);
+          product = -32768;
         end
+        result[16*e +: 16] = product[15:0];
       end
+    end
+    return result;
+  endfunction
+
+  // Normalized output, gated and saturated to INT8
+  function automatic beat_t gated_output(record_t record, beat_t gate);
+    /* verilator no_inline_task */
+    beat_t result;
+    bit [511:0] finished;
+    longint normalized;
+    longint gated;
+    finished = finished_output(record);
+
+    result = '0;
+    for (int e = 0; e < 32; e++) begin
+      normalized = longint'($signed(finished[16*e +: 16]));
       gated = (normalized * sigmoid_entry(element(gate, e))) >>> 23;
       if (gated > 127) begin
         gated = 127;

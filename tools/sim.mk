@@ -6,7 +6,7 @@ SIM_THREADS ?= 3
 PART_NETLIST ?= build/part/final.v
 TOP_NETLIST ?= build/top/final.v
 
-.PHONY: scan-shift scan-shift-part scan-shift-top fourstate fourstate-rtl fourstate-netlist formal
+.PHONY: scan-shift scan-shift-part scan-shift-top fourstate fourstate-rtl fourstate-netlist formal bench-lanes
 
 # Scan shift through every chain
 # The top's run also shifts the partition's chains through its four copies. The two runs go one
@@ -37,3 +37,25 @@ fourstate-netlist: fourstate-rtl
 # the queue bound is proved under both.
 formal:
 	tools/formal/run.sh $(SIM_BUILD)/formal
+
+# Partition testbench at 12 lanes
+# The C++ is compiled without optimization, which builds in under half the time, and each run
+# still takes seconds. The only latches are the enable latches of the clock-gate cell model.
+BENCH_LANES_DIR := build/sim/bench-lanes
+BENCH_LANES_RUNS := spacing workload
+
+bench-lanes:
+	@mkdir -p $(BENCH_LANES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-LATCH -j $(SIM_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module attn_part_tb -Mdir $(BENCH_LANES_DIR) -o bench \
+	  rtl/common/attn_clock_gate.sv rtl/common/attn_sram_256x128.sv rtl/gen/attn_exp_table.sv rtl/part/*.sv \
+	  sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_L.v tb/attn_tb_model_pkg.sv tb/attn_part_tb.sv
+	@failed=""; seed=1; \
+	for run in $(BENCH_LANES_RUNS); do \
+	  log=$(BENCH_LANES_DIR)/$$run.log; \
+	  $(BENCH_LANES_DIR)/bench +test=$$run +seed=$$seed 2>&1 | tee $$log; \
+	  if grep -q "BENCH FAIL" $$log || ! grep -qx "BENCH PASS" $$log; then failed="$$failed $$run"; fi; \
+	  seed=$$((seed + 1)); \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-lanes: failed:$$failed"; exit 1; fi; \
+	echo "bench-lanes: every run passed"
