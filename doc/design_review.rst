@@ -210,8 +210,10 @@ Third round
      - None in the RTL at the time. This run is now the top's worst setup path.
        One half-select register of the query buffer selects 512 mux bits of
        the four ports' router words, and its path into the port-3 words
-       misses by 27.3 ps at groute 26 (``top-closure-9``). A copy
-       of the register for each port needs an RTL change, and the item is open.
+       misses by 27.3 ps at groute 26 (``top-closure-9``). Each router port
+       now counts its own query halves in a register of its own, so the
+       select nets stay within the port. The top has not been laid out on this
+       RTL yet, and the item stays open until its sign-off.
      - Sign-off ``slack`` of the top
    * - T4
      - The ECO limit of 5% had no stated denominator, and a literal count over
