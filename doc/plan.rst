@@ -191,9 +191,11 @@ Value accumulator
    alternate in halves, so the value update of a query starts ``2 * HALF + 1``
    cycles after its last score step. That is at least 53 cycles for every legal
    width and leaves the softmax its 48 cycles. The state update reads the sums
-   one element pair a cycle for 16 cycles after the last value step, while at 12
-   to 15 lanes the next value phase can restart them from 6 cycles after that
-   step. So the update takes a copy of the 608 sum bits when it starts.
+   one element pair a cycle for 16 cycles after the last value step. From 16
+   lanes up the next value phase starts at least 17 cycles after that step and
+   restarts no sum before it is read. At 12 to 15 lanes it can start 6 to 14
+   cycles after it, so there the update takes a copy of the 608 sum bits when it
+   starts.
 
 Finish
    On a last tile one reciprocal of the sum and 32 multiplies give the

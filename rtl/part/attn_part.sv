@@ -321,7 +321,9 @@ module attn_part #(
   );
 
   // Rescale, add the value sums and finish
-  attn_state_update u_update (
+  attn_state_update #(
+    .LANES (LANES)
+  ) u_update (
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (step_valid[7] && step_pv[7] && step_last[7]),
