@@ -199,7 +199,10 @@ Value accumulator
 
 Finish
    On a last tile one reciprocal of the sum and 32 multiplies give the
-   normalized 16-bit outputs. Otherwise the updated state record is sent.
+   normalized 16-bit outputs. Otherwise the updated state record is sent. The
+   divider takes 41 cycles, and the sums of two queries come at least HALF + 10
+   cycles apart. From 18 lanes up that is less, so each weight buffer has a
+   divider of its own there.
 
 State slots
    Four record slots per partition hold the states in flight. One is loading,

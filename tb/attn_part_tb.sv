@@ -1,10 +1,11 @@
-// Partition testbench at 12 lanes
+// Partition testbench
 
-module attn_part_tb;
+module attn_part_tb #(
+  parameter int LANES = 12
+);
 
   import attn_tb_model_pkg::*;
 
-  localparam int LANES = 12;
   localparam int HALF = (512 + LANES - 1) / LANES;
   localparam real PERIOD_NS = 1.0;
 
@@ -12,6 +13,7 @@ module attn_part_tb;
   localparam int SCORE_SPACING = 11;
   localparam int VALUE_AFTER_SCORE = 48;
   localparam int VALUE_SPACING = 48;
+  localparam int VALUE_GAP = VALUE_SPACING - (HALF - 1);
   localparam int BUFFER_HOLD = 8;
   localparam int RECORD_LATENCY = 30;
   localparam int OUTPUT_LATENCY = 62;
@@ -999,9 +1001,9 @@ module attn_part_tb;
 
   // Spacing ---------------------------------------------------------------------
 
-  int pairs_run [32];
-  int pairs_failed [32];
-  int pair_words_wrong [32];
+  int pairs_run [64];
+  int pairs_failed [64];
+  int pair_words_wrong [64];
   int pair_count = 0;
   int insensitive_pairs = 0;
 
@@ -1078,36 +1080,55 @@ module attn_part_tb;
     pair_count++;
   endtask
 
+  // Fewest cycles from the second score phase to the first value phase
+  // The first query's values must still start 48 cycles after its own scores, which binds from
+  // 16 lanes up, where the second score phase is short.
+  function automatic int first_value_gap(int score_gap);
+    int gap;
+    gap = VALUE_AFTER_SCORE - (HALF - 1) - score_gap;
+    return (gap > 1) ? gap : 1;
+  endfunction
+
   task automatic test_spacing();
     bit [1:0] kinds [3];
     bit [1:0] first_kind;
     bit [1:0] second_kind;
+    int score_gap;
+    int value_gap;
     int total;
     int failed;
     kinds = '{TILE_FIRST, TILE_MIDDLE, TILE_LAST};
     exact_latency = 1'b1;
 
     // Schedule of scores at 0 and 54 and values at 97 and 145 on each kind of tile
-    foreach (kinds[index]) begin
-      run_pair("table", 6, kinds[index], kinds[index], 12, 1, 1'b1);
+    // This is a 12-lane schedule, and at other widths it breaks the port rules.
+    if (LANES == 12) begin
+      foreach (kinds[index]) begin
+        run_pair("table", VALUE_GAP, kinds[index], kinds[index], 12, 1, 1'b1);
+      end
+      $display("[%0t] spacing: table schedule on first, middle and last tiles, %0d errors so far", $realtime,
+               error_count);
+    end else begin
+      $display("[%0t] spacing: table schedule left out at %0d lanes", $realtime, LANES);
     end
-    $display("[%0t] spacing: table schedule on first, middle and last tiles, %0d errors so far", $realtime,
-             error_count);
 
     // Minimum spacing with the other gaps and the tile kinds varied
     for (int index = 0; index < 24; index++) begin
       first_kind = 2'(random_range(0, 3));
       second_kind = chance(60) ? first_kind : 2'(random_range(0, 3));
-      run_pair("minimum", 6, first_kind, second_kind, random_range(SCORE_SPACING, 16), random_range(1, 6), 1'b0);
+      score_gap = random_range(SCORE_SPACING, 16);
+      value_gap = random_range(first_value_gap(score_gap), first_value_gap(score_gap) + 5);
+      run_pair("minimum", VALUE_GAP, first_kind, second_kind, score_gap, value_gap, 1'b0);
     end
     $display("[%0t] spacing: 24 pairs at the minimum gap, %0d errors so far", $realtime, error_count);
 
     // Sweep the gap on each kind of tile
-    for (int gap = 6; gap <= 18; gap++) begin
+    for (int gap = VALUE_GAP; gap <= VALUE_GAP + 12; gap++) begin
       foreach (kinds[index]) begin
         for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
-          run_pair("sweep", gap, kinds[index], kinds[index], random_range(SCORE_SPACING, 13), random_range(1, 3),
-                   1'b0);
+          score_gap = random_range(SCORE_SPACING, 13);
+          value_gap = random_range(first_value_gap(score_gap), first_value_gap(score_gap) + 2);
+          run_pair("sweep", gap, kinds[index], kinds[index], score_gap, value_gap, 1'b0);
         end
       end
       $display("[%0t] spacing: gap %0d swept over 12 pairs, %0d errors so far", $realtime, gap, error_count);
@@ -1116,7 +1137,7 @@ module attn_part_tb;
     // Summary by gap
     total = 0;
     failed = 0;
-    for (int gap = 0; gap < 32; gap++) begin
+    for (int gap = 0; gap < 64; gap++) begin
       if (pairs_run[gap] > 0) begin
         $display("[%0t] spacing: gap %2d: %3d pairs, %3d failed, %4d words wrong", $realtime, gap, pairs_run[gap],
                  pairs_failed[gap], pair_words_wrong[gap]);
@@ -1247,6 +1268,9 @@ module attn_part_tb;
     latency_high = '{0, 0};
     $display("[%0t] run %s, seed %0d, %0d lanes, %0d steps a phase, part_id %0d", $realtime, test_name, seed, LANES,
              HALF, part_id);
+    if (LANES < 12 || LANES > 20 || LANES == 19) begin
+      report_error($sformatf("%0d lanes is not a legal width", LANES));
+    end
 
     // Reset
     repeat (16) @(negedge clk);

@@ -94,6 +94,8 @@ module attn_part #(
   logic [63:0]          alpha;
   logic [67:0]          reciprocal;
   logic [1:0]           sum_zero;
+  logic [67:0]          reciprocal_first;
+  logic [1:0]           sum_zero_first;
   logic                 pair_write;
   logic [1:0]           pair_slot;
   logic [3:0]           pair_index;
@@ -310,15 +312,43 @@ module attn_part #(
     .alpha          (alpha)
   );
 
+  // Give each weight buffer a divider of its own where sums can come closer than a division
+  // A sum restarts the divider, which takes 41 cycles, and the sums of two queries come at least
+  // HALF + 10 cycles apart. From 18 lanes up (fewer than 31 steps a phase) a second divider takes
+  // the odd buffer, whose queries alternate with the even one's.
+  localparam int HALF           = (512 + LANES - 1) / LANES;
+  localparam bit SHARED_DIVIDER = HALF + 10 >= 41;
+
   attn_reciprocal u_reciprocal (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (sum_write),
+    .start        (sum_write && (SHARED_DIVIDER || !sum_slot[0])),
     .start_buffer (sum_slot[0]),
     .divisor      (sum_value),
-    .reciprocal   (reciprocal),
-    .sum_zero     (sum_zero)
+    .reciprocal   (reciprocal_first),
+    .sum_zero     (sum_zero_first)
   );
+
+  if (SHARED_DIVIDER) begin : g_shared_divider
+    assign reciprocal = reciprocal_first;
+    assign sum_zero   = sum_zero_first;
+  end else begin : g_second_divider
+    logic [67:0] reciprocal_second;
+    logic [1:0]  sum_zero_second;
+
+    attn_reciprocal u_reciprocal (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .start        (sum_write && sum_slot[0]),
+      .start_buffer (1'b1),
+      .divisor      (sum_value),
+      .reciprocal   (reciprocal_second),
+      .sum_zero     (sum_zero_second)
+    );
+
+    assign reciprocal = {reciprocal_second[67:34], reciprocal_first[33:0]};
+    assign sum_zero   = {sum_zero_second[1], sum_zero_first[0]};
+  end
 
   // Rescale, add the value sums and finish
   attn_state_update #(
