@@ -1,0 +1,90 @@
+Partition rebuilt after the value-sum mend
+==========================================
+
+The state update read the value sums of a finished value phase pair by pair on
+counts 0 to 15 after its last step, from the accumulator's live registers. The
+port rules let the next value phase start 48 - (HALF - 1) cycles after that
+step, 6 cycles at 12 lanes, and its first steps restarted elements before they
+were read, so the earlier query lost the upper elements of its record or output.
+The build folder of every earlier database was lost with its machine, so the
+partition was rebuilt from the RTL in any case.
+
+First mend: a copy at every width
+---------------------------------
+
+Commit ``802703b`` took a copy of the 608 sum bits at the update's start at
+every width. ``make part-gds`` from an empty folder (synthesis 207 s, placement
+981 s, clock tree 599 s and global route 4,006 s, slowed by bench and mutant runs
+beside it) gave::
+
+   cts 0.980 ns: setup wns -5.5 ps, tns -5.5 ps, hold wns 3.7 ps
+   route: before repair, setup wns -51.7 ps, tns -1009.2 ps, hold wns -10.3 ps
+   [INFO RSZ-0038] Inserted 1160 buffers in 659 nets.
+   [INFO RSZ-0032] Inserted 1779 hold buffers.
+   route: repair round 2, setup wns 0.5 ps, tns 0.0 ps, hold wns 12.0 ps
+
+A CI run beside the detailed route failed on the floorplan check of its own
+placement::
+
+   FAIL  scan_length            longest chain 2078 flops (at most 2000)
+
+The 608 flops grew each of the five chains from about 1,957 to 2,078 flops, over
+the plan's bound of about 2,000, and the global route needed 1,779 hold buffers
+against 621 in ``part-closure-8.rst``. The detailed route was stopped in its
+first iteration.
+
+Second mend: a copy below 16 lanes
+----------------------------------
+
+The copy is needed only where the next value phase can start within the 16 read
+cycles. From 16 lanes up that gap is at least 17 cycles (17 at 16 lanes, 23 at
+20), and the first step that restarts an element comes after its read. Commit
+``a9e3123`` builds the copy only below 16 lanes, so the shipped partition reads
+the live sums as before. At the default of 16 lanes Yosys proves the new
+``attn_state_update`` equivalent to the one of the signed-off RTL (``8cecb6a``),
+with ``read_slang`` of both, ``proc``, ``memory``, ``equiv_make``, ``equiv_simple
+-seq 2``, ``equiv_induct`` and ``equiv_status -assert``::
+
+   Found 1835 $equiv cells in equiv:
+     Of those cells 1835 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+The same script fails on a copy whose live read is inverted in one bit (1
+unproven cell). Synthesis of the two commits still gives different netlists,
+83,488 and 83,674 cells, because ABC maps the state update differently, so the
+partition is laid out and signed off again.
+
+The partition bench at other widths
+-----------------------------------
+
+The partition bench, made to take the lane count as a parameter, showed a second
+fault of the same kind at 18 and 20 lanes, on commit ``a9e3123``::
+
+   spacing at 18 lanes: 36 of 180 pairs fail, all output words of last tiles
+   spacing at 20 lanes: 58 of 180 pairs fail; workload fails with seeds 3, 6, 7 and 8
+   ERROR query 2 (slot 2, column line 15 pos 3, last tile), output words 0 1 2 3 differ: o[0] -18176/0 ...
+
+The reciprocal divider takes 41 cycles and a new sum restarts it. Two score
+phases end at least HALF + 10 cycles apart, under 41 from 18 lanes up, so the
+next query's sum cut short the division of a last-tile query. A copy of the RTL
+with display probes showed the restart in 171 of 180 pairs at 18 lanes, 180 at 20
+and none at 16. Commit ``abfecf3`` gives the odd weight buffer a divider of its own
+from 18 lanes up, whose queries alternate with the even buffer's. Below that the
+one divider and its instance are as before, so the 16-lane logic does not change
+and the layout run from ``a9e3123`` stands for it; the sign-off's equivalence
+check judges the current RTL against that run's netlist. ``make bench-lanes`` now
+runs both tests at 12, 16 and 20 lanes, and both pass at 12, 16, 18 and 20 lanes
+(``workload`` at 20 lanes also with seeds 3, 6, 7 and 8).
+
+Rebuild from ``a9e3123``
+------------------------
+
+``make part-gds`` from an empty folder, beside bench and mutant runs on up to 3
+cores: synthesis 235 s, floorplan, grid and scan 177 s, placement 845 s, clock
+tree 641 s::
+
+   placed 0.980 ns: wns -96.8 ps, tns -2253.9 ps
+   placed: 87882 instances, utilization 54.23% of 30779.7 um2
+   cts: before repair, setup wns -131.4 ps, hold wns -45.4 ps
+   [INFO RSZ-0032] Inserted 2301 hold buffers.
+   cts 0.980 ns: setup wns -3.0 ps, tns -3.0 ps, hold wns 4.3 ps

@@ -19,9 +19,21 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 
 ## Status
 
-The design is not signed off. The partition passes sign-off in both revisions. The top's
-sign-off runs on the signed-off partition fail on 29 pins over the slew limit, and on the
-partitions' scan inputs as an unlisted crossing, which the configuration lists since.
+The design is not signed off, and no layout of the current RTL has been signed off yet. Every
+layout and sign-off figure below comes from the earlier RTL (`2b16922`, the partition's RTL from
+`8cecb6a`), whose databases were lost with their build machine. Since then the RTL has changed:
+
+- Partition (`802703b`, `a9e3123`, `abfecf3`). Below 16 lanes the state update keeps a copy of
+  the value sums, which the next value phase could restart before they were read, and from 18
+  lanes up each weight buffer has a reciprocal divider of its own. At the shipped 16 lanes
+  neither is built, and Yosys proves the state update equivalent to the earlier one
+  (`runs/part-closure-9.rst`), but synthesis maps it into a different netlist (83,488 cells
+  against 83,674), so the partition is laid out and signed off again. That run, from commit
+  `a9e3123`, had not ended when these figures were written.
+- Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
+  nets stay within the port. The top has not been laid out on this RTL.
+
+The figures of the earlier RTL:
 
 - Partition, base revision: droute 5 (flow `8d7b1a1`) routes to 0 violations in 2 h 51 min on
   12 threads, and `signoff run signoff/attn_part.toml --record` (flow `b0629f3`) gives SIGNOFF
@@ -41,10 +53,13 @@ partitions' scan inputs as an unlisted crossing, which the configuration lists s
   gives SIGNOFF FAIL on the base's two items (slew on 29 pins, the scan-input crossing), with
   setup, hold, IR (2.42%), the frozen check and the period goal passing (`runs/eco.rst`).
 
-The RTL is frozen at commit `2b16922` (the partition's RTL since `8cecb6a`).
+The ECO rounds (`flow/part/eco_1.tcl`, `flow/top/eco_1.tcl`) choose their cells on the database
+that they read, so they run unchanged on a new base layout. Round 1 of both levels ran at commit
+`2b16922` on the earlier layouts.
 
-The first estimate of the engine was about 119,000 cells. Synthesis gives 83,674 cells a
-partition and 43,429 in the top, 378,125 in all (`runs/signoff.csv`), and the planned size is
+The first estimate of the engine was about 119,000 cells. Synthesis of the earlier RTL gives
+83,674 cells a partition and 43,429 in the top, 378,125 in all (`runs/signoff.csv`), and that of
+the partition at `a9e3123` 83,488, and the planned size is
 80,000 a partition and 42,000 in the top (`doc/plan.rst`, Levels). The state slots, the value
 accumulator, the state update and the drain are sized by the accumulator of a query's state
 record (896 bits) and do not scale with the lanes.
@@ -75,6 +90,7 @@ typical-only fakeram views, so those paths are estimates.
 | Slew, capacitance and fanout | partition passes; top 29 pins over the slew limit at SS (up to 339.5 ps) | partition passes; top the same 29 pins | sign-off `electrical` |
 | Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | 6 of 6 tests at each level | same RTL | CI run at `c6437b9` |
+| Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` at `abfecf3` (`tb/README.rst`) |
 | Coverage, lines and branches at least 90% | top 98.65% and 97.86%, partition 99.44% and 99.53% | same RTL | CI run at `c6437b9` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI run at `c6437b9` |
 | Scan shift through every chain | partition 5 of 5 chains (droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-8, top-closure-10) |
@@ -96,10 +112,12 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   SS and 54.9 ps at FF (at most 30 ps).
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
-- The top's worst setup path. One half-select register of the query buffer selects 512 mux
-  bits of the four ports' router words, and its path into the port-3 words misses by 27.3 ps
-  at global route (groute 26, `runs/top-closure-9.rst`). A copy of the register for each port
-  needs an RTL change, which has not been made.
+- Layout of the current RTL. The partition is laid out again from commit `a9e3123` (the later
+  partition change builds nothing at 16 lanes), and the top has not been laid out on commit
+  `4b670a7`, whose per-port half registers answer the top's worst setup path of groute 26
+  (-27.3 ps into the port-3 router words, `runs/top-closure-9.rst`) and the slew pins of the
+  word selection. Both levels need sign-off again in both revisions, and the top's hand-off
+  views follow from them.
 - Partition utilization, 60.63% against at most 56% (`runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
@@ -116,7 +134,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   RTL in Verilator, the softmax weight-buffer select (`attn_softmax.sv:191`) needs a schedule
   that the top never issues, and the two in the bank write queue's count
   (`attn_kv_banks.sv:83`, `:84`) need more than two queued words, which `make formal` proves
-  the engine never queues. No partition-level bench exists to reach them.
+  the engine never queues. The partition bench (`make bench-lanes`) runs outside the sign-off
+  command, because it sets the lane count, so it does not count against these mutants.
 - Verilator 5.046 misplaces data in the negative-offset indexed part-select that Yosys writes
   for an assignment to a part-select with a signal index. The RTL writes such assignments
   through constant indices, so the RTL as Yosys reads it simulates like the RTL.
@@ -141,7 +160,7 @@ Icarus Verilog, SymbiYosys, Python 3 with docutils, and the ASAP7 kit in `$PDK_R
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the scan-input proof's self-test, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: tables and cases up to date, reference-model self-test, documents, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the scan-input proof's self-test, the partition bench at 12, 16 and 20 lanes, the partition flow through placement with its floorplan check, and `signoff run --early` on both levels |
 | `make signoff` | both levels of the base to GDS and a whole `signoff run` each, the project's own checks, then the ECO rounds of both levels and their sign-off runs (hours) |
 | `make handoff` | GDS, netlists, SPEF (one rule set serves every corner), both modes' SDC, and the LEF and Liberty at three corners of the partition and the engine, for both revisions (`build/handoff`, `build/handoff/eco`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
@@ -163,7 +182,7 @@ Build results go to `build/`, which is not committed.
 |---|---|
 | `rtl/part`, `rtl/top`, `rtl/common`, `rtl/gen` | RTL of the partition, the top, the wrappers and the generated tables |
 | `sim` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb` | self-checking top-level testbench |
+| `tb` | self-checking top-level testbench, and the partition bench at other lane counts |
 | `model`, `tools` | reference model, table and case generators, model self-test, the project's own checks |
 | `tests/cases` | directed arithmetic cases from the reference model |
 | `constraints`, `flow` | SDC of both levels, flow settings and Tcl stages |
