@@ -87,6 +87,8 @@ eco 1s             attn_part    threshold swaps   +1.3      0         +2.6      
 droute 7           attn_engine  detailed route    n/a       n/a       n/a        0           0        n/a         top-closure-10.rst
 droute 8           attn_engine  final stage       +21.4     0         +2.3       0           0        n/a         top-closure-10.rst
 eco 1              attn_engine  threshold swaps   +7.7      0         +2.3       n/a         n/a      n/a         eco.rst
+groute 7           attn_part    global route      +0.5      0         +12.0      0           not run  n/a         part-closure-9.rst
+cts 4              attn_part    clock tree        -3.0      -3.0      +4.3       n/a         not run  n/a         part-closure-9.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
