@@ -194,8 +194,8 @@ Value accumulator
    one element pair a cycle for 16 cycles after the last value step. From 16
    lanes up the next value phase starts at least 17 cycles after that step and
    restarts no sum before it is read. At 12 to 15 lanes it can start 6 to 14
-   cycles after it, so there the update takes a copy of the 608 sum bits when it
-   starts.
+   cycles after it, so there the partition takes a copy of the 608 sum bits for
+   the update when the update starts.
 
 Finish
    On a last tile one reciprocal of the sum and 32 multiplies give the

@@ -88,3 +88,48 @@ tree 641 s::
    cts: before repair, setup wns -131.4 ps, hold wns -45.4 ps
    [INFO RSZ-0032] Inserted 2301 hold buffers.
    cts 0.980 ns: setup wns -3.0 ps, tns -3.0 ps, hold wns 4.3 ps
+
+The global route took 4,459 s on 4 threads and ended 9.1 ps short of setup
+after four repair rounds::
+
+   route: before repair, setup wns -50.3 ps, tns -1822.0 ps, hold wns -14.4 ps
+   route: repair round 1, setup wns -60.4 ps, tns -448.6 ps, hold wns 8.3 ps
+   route: repair round 2, setup wns -9.7 ps, tns -44.9 ps, hold wns 8.3 ps
+   route: repair round 4, setup wns -9.1 ps, tns -28.4 ps, hold wns 8.3 ps
+
+Every failing path runs through the state update's multiplier, from
+``u_update/operand_element[0][33]`` to ``u_update/chunk_high[0][67]``: 843 ps of
+SLVT logic, launched at 368.1 ps of clock and captured at 317.3 ps::
+
+   1270.6   data arrival time
+   1261.5   data required time
+     -9.1   slack (VIOLATED)
+
+Droute 5 started from +6.1 ps at its global route, and its extraction read
+30.7 ps less. From -9.1 ps the swap stage could not be counted on, and the
+partition's sign-off could not have ended within the session, so the detailed
+route was stopped in its first iteration. Its netlist differs from droute 5's
+only in the state update, where ABC mapped the same logic differently.
+
+Third form: the copy beside the update
+--------------------------------------
+
+To keep the shipped state update's netlist, the copy moved into ``attn_part``,
+which hands the update either the held sums or the live ones, and
+``attn_state_update.sv`` is again the file of the signed-off RTL. Synthesis then
+maps the state update exactly as for ``8cecb6a``, but the whole partition still
+differs in the exponent table (704 cells against 730) and the rotation network
+(3,542 against 3,543), 83,645 cells in all, though their sources are unchanged.
+The 12-, 16- and 20-lane partition benches and the engine bench pass on it, and
+with the copy left out at 12 lanes ``spacing`` fails 147 of 183 pairs and
+``workload`` fails with seed 2.
+
+What failed or went unchecked
+-----------------------------
+
+No partition layout of the current RTL was routed or signed off, and the top was
+not laid out on its new RTL (``4b670a7``). The equivalence proof above covers the
+state update of ``a9e3123``; for the current commit that file is the signed-off
+one. The glue in ``attn_part`` that selects the divider and the sums was not
+proved apart from the sign-off's own equivalence check, which has not run on a
+layout of it. Why ABC maps unchanged modules differently was not looked into.

@@ -350,16 +350,37 @@ module attn_part #(
     assign sum_zero   = {sum_zero_second[1], sum_zero_first[0]};
   end
 
+  // Hold the value sums where the next value phase can restart them before they are read
+  // The state update reads one pair a cycle for 16 cycles after the last value step. A value
+  // phase that starts 17 or more cycles after the last step of the one before restarts no sum
+  // ahead of its read, which the port rules give from 16 lanes up. Below 16 lanes the next phase
+  // can start 6 to 14 cycles after that step, so the update reads a copy taken at its start.
+  localparam int VALUE_GAP = 48 - (HALF - 1);
+
+  logic [607:0] update_sum;
+
+  if (VALUE_GAP < 17) begin : g_held_sums
+    logic [607:0] value_held;
+
+    always_ff @(posedge clk) begin
+      if (step_valid[7] && step_pv[7] && step_last[7]) begin
+        value_held <= value_sum;
+      end
+    end
+
+    assign update_sum = value_held;
+  end else begin : g_live_sums
+    assign update_sum = value_sum;
+  end
+
   // Rescale, add the value sums and finish
-  attn_state_update #(
-    .LANES (LANES)
-  ) u_update (
+  attn_state_update u_update (
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (step_valid[7] && step_pv[7] && step_last[7]),
     .start_slot       (step_slot[7]),
     .start_finish     (step_finish[7]),
-    .value_sum        (value_sum),
+    .value_sum        (update_sum),
     .slot_accumulator (slot_accumulator),
     .slot_init        (slot_init),
     .alpha            (alpha),

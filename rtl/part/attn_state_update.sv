@@ -1,8 +1,6 @@
 // State update and finish
 
-module attn_state_update #(
-  parameter int LANES = 16
-) (
+module attn_state_update (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          start,
@@ -25,10 +23,6 @@ module attn_state_update #(
 
   // Pipeline tag: {last, finish pass, slot, pair index}
   localparam int TAG_BITS = 8;
-
-  // Fewest cycles from the last value step of one query to the first of the next
-  localparam int HALF      = (512 + LANES - 1) / LANES;
-  localparam int VALUE_GAP = 48 - (HALF - 1);
 
   logic                busy;
   logic [5:0]          count;
@@ -110,28 +104,10 @@ module attn_state_update #(
   assign read_index   = read_pass ? finish_count[4:1] : count[3:0];
   assign factor     = read_pass ? reciprocal[34*slot[0]+:34] : {18'd0, alpha[16*slot+:16]};
 
-  // Hold the value sums where the next value phase can restart them before they are read
-  // The rescale pass reads one pair a cycle on counts 0 to 15. A value phase that starts 17 or
-  // more cycles after the last step of the one before restarts no sum ahead of its read, which
-  // the port rules give from 16 lanes up. Below 16 lanes the next phase can start 6 to 14
-  // cycles after that step, so the update reads a copy taken at its start.
-  if (VALUE_GAP < 17) begin : g_held
-    logic [607:0] value_held;
-
-    always_ff @(posedge clk) begin
-      if (start) begin
-        value_held <= value_sum;
-      end
-    end
-
-    assign value_pair = value_held[38*read_index+:38];
-  end else begin : g_live
-    assign value_pair = value_sum[38*read_index+:38];
-  end
-
-  // Read one element pair of the slot
+  // Read one element pair of the slot and of the value sums
   assign slot_pairs = slot_accumulator[896*slot+:896];
   assign old_pair   = slot_pairs[56*read_index+:56];
+  assign value_pair = value_sum[38*read_index+:38];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,13 +23,14 @@ The design is not signed off, and no layout of the current RTL has been signed o
 layout and sign-off figure below comes from the earlier RTL (`2b16922`, the partition's RTL from
 `8cecb6a`), whose databases were lost with their build machine. Since then the RTL has changed:
 
-- Partition (`802703b`, `a9e3123`, `abfecf3`). Below 16 lanes the state update keeps a copy of
-  the value sums, which the next value phase could restart before they were read, and from 18
-  lanes up each weight buffer has a reciprocal divider of its own. At the shipped 16 lanes
-  neither is built, and Yosys proves the state update equivalent to the earlier one
-  (`runs/part-closure-9.rst`), but synthesis maps it into a different netlist (83,488 cells
-  against 83,674), so the partition is laid out and signed off again. That run, from commit
-  `a9e3123`, had not ended when these figures were written.
+- Partition (`802703b` to the current commit). Below 16 lanes the partition keeps a copy of the
+  value sums for the state update, since the next value phase could restart them before they
+  were read, and from 18 lanes up each weight buffer has a reciprocal divider of its own. At the
+  shipped 16 lanes neither is built, and the state update's source is again that of the
+  signed-off RTL. Synthesis still maps the partition into a new netlist (83,645 cells against
+  83,674, in the exponent table and the rotation network), so the partition is laid out and
+  signed off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
+  of setup at its global route (`runs/part-closure-9.rst`).
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. The top has not been laid out on this RTL.
 
@@ -59,7 +60,7 @@ that they read, so they run unchanged on a new base layout. Round 1 of both leve
 
 The first estimate of the engine was about 119,000 cells. Synthesis of the earlier RTL gives
 83,674 cells a partition and 43,429 in the top, 378,125 in all (`runs/signoff.csv`), and that of
-the partition at `a9e3123` 83,488, and the planned size is
+the current partition 83,645, and the planned size is
 80,000 a partition and 42,000 in the top (`doc/plan.rst`, Levels). The state slots, the value
 accumulator, the state update and the drain are sized by the accumulator of a query's state
 record (896 bits) and do not scale with the lanes.
@@ -112,8 +113,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   SS and 54.9 ps at FF (at most 30 ps).
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
-- Layout of the current RTL. The partition is laid out again from commit `a9e3123` (the later
-  partition change builds nothing at 16 lanes), and the top has not been laid out on commit
+- Layout of the current RTL. The partition's rebuild has not reached detailed routing on the
+  current commit, and the top has not been laid out on commit
   `4b670a7`, whose per-port half registers answer the top's worst setup path of groute 26
   (-27.3 ps into the port-3 router words, `runs/top-closure-9.rst`) and the slew pins of the
   word selection. Both levels need sign-off again in both revisions, and the top's hand-off
