@@ -89,6 +89,9 @@ droute 8           attn_engine  final stage       +21.4     0         +2.3      
 eco 1              attn_engine  threshold swaps   +7.7      0         +2.3       n/a         n/a      n/a         eco.rst
 groute 7           attn_part    global route      +0.5      0         +12.0      0           not run  n/a         part-closure-9.rst
 cts 4              attn_part    clock tree        -3.0      -3.0      +4.3       n/a         not run  n/a         part-closure-9.rst
+groute 8           attn_part    global route      -9.1      -28.4     +8.3       0           not run  n/a         part-closure-9.rst
+cts 5              attn_part    clock tree        +5.5      0         +2.8       n/a         not run  n/a         part-closure-9.rst
+groute 9           attn_part    global route      +8.4      0         +6.2       0           not run  n/a         part-closure-9.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,

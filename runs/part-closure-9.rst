@@ -124,10 +124,31 @@ The 12-, 16- and 20-lane partition benches and the engine bench pass on it, and
 with the copy left out at 12 lanes ``spacing`` fails 147 of 183 pairs and
 ``workload`` fails with seed 2.
 
+Rebuild from ``2b9a9c3``
+------------------------
+
+``make part-groute`` from an empty folder, with a CI run beside it for its first
+half hour: synthesis 216 s, placement 704 s, clock tree 357 s, global route
+3,584 s::
+
+   placed 0.980 ns: wns -14.6 ps, tns -18.0 ps
+   placed: 87477 instances, utilization 54.16% of 30793.9 um2
+   cts: before repair, setup wns -72.2 ps, hold wns -50.7 ps
+   cts 0.980 ns: setup wns 5.5 ps, tns 0.0 ps, hold wns 2.8 ps
+   route: before repair, setup wns -56.9 ps, tns -1549.2 ps, hold wns -4.5 ps
+   [INFO RSZ-0038] Inserted 1086 buffers in 617 nets.
+   route: repair round 2, setup wns 8.4 ps, tns 0.0 ps, hold wns 6.2 ps
+
+The global route has no overflow (M3 at 57.4% of its tracks, M2 at 50.7%), and
+the electrical report on its estimate lists no pin over a limit. Setup at global
+route is 2.3 ps above droute 5's (+6.1 ps), so the detailed route can start from
+this database. It was not started, because it and the sign-off could not end
+within the session.
+
 What failed or went unchecked
 -----------------------------
 
-No partition layout of the current RTL was routed or signed off, and the top was
+No partition layout of the current RTL was routed in detail or signed off, and the top was
 not laid out on its new RTL (``4b670a7``). The equivalence proof above covers the
 state update of ``a9e3123``; for the current commit that file is the signed-off
 one. The glue in ``attn_part`` that selects the divider and the sums was not

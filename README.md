@@ -30,7 +30,9 @@ layout and sign-off figure below comes from the earlier RTL (`2b16922`, the part
   signed-off RTL. Synthesis still maps the partition into a new netlist (83,645 cells against
   83,674, in the exponent table and the rotation network), so the partition is laid out and
   signed off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
-  of setup at its global route (`runs/part-closure-9.rst`).
+  of setup at its global route. The rebuild from commit `2b9a9c3` meets setup by 8.4 ps and hold
+  by 6.2 ps at global route with no overflow, and has not been routed in detail
+  (`runs/part-closure-9.rst`).
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. The top has not been laid out on this RTL.
 
@@ -113,8 +115,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   SS and 54.9 ps at FF (at most 30 ps).
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
-- Layout of the current RTL. The partition's rebuild has not reached detailed routing on the
-  current commit, and the top has not been laid out on commit
+- Layout of the current RTL. The partition's rebuild of the current RTL stands at global route
+  (groute 9), and the top has not been laid out on commit
   `4b670a7`, whose per-port half registers answer the top's worst setup path of groute 26
   (-27.3 ps into the port-3 router words, `runs/top-closure-9.rst`) and the slew pins of the
   word selection. Both levels need sign-off again in both revisions, and the top's hand-off
