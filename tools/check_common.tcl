@@ -213,11 +213,13 @@ proc judge_signal_layers {block item limit} {
 # The func constraints take setup off the core scan inputs, and this is the proof: with
 # scan_en held at 0, a scan flop samples D, so an SI pin held so carries no func path. Any
 # other endpoint, or an SE pin that the case analysis does not hold at 0, counts as a miss.
+# The search is flat, since without -flat get_fanout stops at the first module boundary and the
+# partitions' scan inputs at the top would reach no endpoint.
 proc scan_input_misses {ports} {
   set ends 0
   set misses 0
   foreach port $ports {
-    set port_ends [get_fanout -from $port -endpoints_only]
+    set port_ends [get_fanout -from $port -endpoints_only -flat]
     if {![llength $port_ends]} {
       puts "  [get_full_name $port] reaches no endpoint"
       incr misses

@@ -5,11 +5,23 @@ set check_name scan_inputs_selftest
 set build [setting SELFTEST_BUILD build/checks/scan-inputs-selftest]
 file mkdir $build
 
-# Write a block with one good scan input and three bad ones
+# Write a block with two good scan inputs and four bad ones
 # scan_in[1] reaches a D pin, scan_in[2] an SI pin whose SE is free and scan_in[3] an output.
+# scan_in[4] and scan_in[5] enter a submodule, as the partitions' scan inputs do at the top:
+# the first reaches an SI pin there, the second a D pin.
 set stream [open $build/planted.v w]
-puts $stream {module planted(input clk, input scan_en, input other_en, input [3:0] scan_in, input d,
-  output [2:0] q, output scan_out);
+puts $stream {module inner(input clk, input scan_en, input [1:0] scan_in, input d, output [1:0] qn);
+  wire buffered;
+  BUFx2_ASAP7_75t_R in_buffer(.A(scan_in[0]), .Y(buffered));
+  SDFHx1_ASAP7_75t_R good(.CLK(clk), .D(d), .SE(scan_en), .SI(buffered), .QN(qn[0]));
+  SDFHx1_ASAP7_75t_R data_pin(.CLK(clk), .D(scan_in[1]), .SE(scan_en), .SI(qn[0]), .QN(qn[1]));
+endmodule
+module planted(input clk, input scan_en, input other_en, input [5:0] scan_in, input d,
+  output [4:0] q, output scan_out);
+  wire [1:0] inner_qn;
+  inner sub(.clk(clk), .scan_en(scan_en), .scan_in(scan_in[5:4]), .d(d), .qn(inner_qn));
+  INVx1_ASAP7_75t_R out3(.A(inner_qn[0]), .Y(q[3]));
+  INVx1_ASAP7_75t_R out4(.A(inner_qn[1]), .Y(q[4]));
   wire buffered, gated;
   wire [2:0] qn;
   BUFx2_ASAP7_75t_R in_buffer(.A(scan_in[0]), .Y(buffered));
@@ -39,7 +51,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Expect no miss on the good input and one on each bad one
 set failed 0
-foreach {bit expected} {0 0 1 1 2 1 3 1} {
+foreach {bit expected} {0 0 1 1 2 1 3 1 4 0 5 1} {
   lassign [scan_input_misses [get_ports "scan_in\[$bit\]"]] ends misses
   set verdict [expr {($misses > 0) == $expected ? "as planted" : "WRONG"}]
   puts "scan_inputs_selftest: scan_in\[$bit\] $ends endpoints, $misses misses, $verdict"
@@ -50,5 +62,5 @@ foreach {bit expected} {0 0 1 1 2 1 3 1} {
 if {$failed} {
   stop "the proof did not judge the planted inputs as planted"
 }
-puts "scan_inputs_selftest: PASS, the proof failed on each bad input and passed the good one"
+puts "scan_inputs_selftest: PASS, the proof failed on each bad input and passed the good ones"
 exit 0

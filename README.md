@@ -98,7 +98,7 @@ typical-only fakeram views, so those paths are estimates.
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry run at `2b9a9c3` |
 | Scan shift through every chain | partition 5 of 5 chains (droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
-| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof fails (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
+| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
 | ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
 
 ## What is open
@@ -110,8 +110,11 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   swaps, and a fix needs buffers and an ECO route, which the swap stage does not add.
 - Flat timing (`runs/top-closure-10.rst`). The net from `u_sequencer/seq_init` into
   `u_part3` misses setup by 79.2 ps in flat timing while the top's view-based timing meets
-  it, and the scan-input proof finds no SI endpoint for the partitions' scan inputs. The
-  clock check's boundary spread between the partitions' registers and the top's is 95.7 ps at
+  it. The scan-input proof's failure there was the proof's own: its fanout search stopped at
+  the partitions' boundary, so their scan inputs reached no endpoint. The search is now flat,
+  its self-test plants inputs inside a submodule, and on the placed top of the current RTL
+  (development run, `runs/top-closure-11.rst`) all 26 core scan inputs reach an SI pin held by
+  scan_en; flat timing has not run on routed databases since. The clock check's boundary spread between the partitions' registers and the top's is 95.7 ps at
   SS and 54.9 ps at FF (at most 30 ps).
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
