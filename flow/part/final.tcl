@@ -16,12 +16,18 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # Extract the routed wires
-# The platform ships one rule set, so both corners read the same parasitics here.
-# Sign-off extracts its own at maximum and minimum RC.
+# The platform ships one rule set, so both corners read the same parasitics here, each by its
+# name. Sign-off extracts its own at maximum and minimum RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+if {[llength $corners] == 1} {
+  read_spef $build_dir/final.spef
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+}
 
 # Report timing at both corners
 foreach corner $corners {

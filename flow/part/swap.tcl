@@ -31,15 +31,27 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # The estimate from placement comes first. A swap re-estimates the
 # nets of the swapped cell from placement, but the wires do not change, so reading the
 # extraction again after each round gives exact timing.
+# Each corner reads the extraction by name, since one read_spef without -corner left the fast
+# corner's hold about 6 ps off sign-off's (`signoff help closing`, section asap7, at 20,000
+# cells and more).
 estimate_parasitics -placement
-read_spef $build_dir/swap_start.spef
+proc read_extraction {spef corners} {
+  if {[llength $corners] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction $build_dir/swap_start.spef $corners
 eco_report_slack "swap start" $corners
 report_check_types -max_slew -max_capacitance -violators > $report_dir/swap_start_electrical.rpt
 
 # Swap thresholds on the failing paths
 # The margin is the difference seen between this extraction and sign-off's (part-closure-1).
 set record [eco_record $block]
-set reannotate [list read_spef $build_dir/swap_start.spef]
+set reannotate [list read_extraction $build_dir/swap_start.spef $corners]
 vt_swap_paths $block slow 5 5 0.30 $reannotate swap $corners
 # Hold is mended the same way, one threshold slower, where setup leaves 20 ps.
 foreach corner {fast slow} {
