@@ -35,3 +35,65 @@ and the mended one::
 
 A development run is no sign-off figure: flat timing has not run on routed databases
 since the mend.
+
+Top of commit 4b670a7 on early partition views
+----------------------------------------------
+
+The top's RTL changed at ``4b670a7``: each load-router port toggles its own query
+half register, so that the word-select nets stay within the port. To judge that
+before the rebuilt partition is routed, the top ran to global route on views
+written from the partition's clock-tree database of the rebuild from ``2b9a9c3``
+(``make top-groute PART_DB=build/part/cts.odb``, commit ``42c2467``, four threads
+held to three cores beside the partition's detailed route). Such views carry the
+clock-tree stage's insertion and no routed wires, so this top is not routed on
+and its figures only compare with groute 26, which ran on the signed-off
+partition's views of the earlier RTL (``top-closure-9.rst``).
+
+Placement (place 6) took 645 s, the tree 1,125 s and the global route (groute 28)
+1,554 s at 4.1 GB::
+
+   place: at 980 ps, worst slack 0.3 ps, total negative slack 0.0 ps
+   place: 53695 cells, LVT 24403, RVT 17708, SLVT 11584 (21.6%)
+   cts: setup at 980 ps (slow), wns 16.4 ps, tns 0.0 ps
+   groute: setup at 980 ps (slow), wns -8.4 ps, tns -24.7 ps
+   groute: setup at 943 ps (slow), wns -45.4 ps, tns -695.2 ps
+   groute: hold at slow, wns 6.1 ps, tns 0.0 ps
+   groute: hold at fast, wns -2.4 ps, tns -2.4 ps
+   groute: electrical violations in groute_electrical.rpt: 3 lines
+
+====================  ===================  ======================
+Figure                Groute 26 (2b16922)  Groute 28 (4b670a7)
+====================  ===================  ======================
+Setup at SS, 980 ps   -27.3 ps             -8.4 ps
+Setup at SS, 943 ps   -64.3 ps             -45.4 ps
+Hold at SS / FF       +7.6 / +7.6 ps       +6.1 / -2.4 ps
+Worst setup path      into port-3 router   output gate,
+                      words                lookup_outputs[40] to
+                                           partial_high[2][23]
+====================  ===================  ======================
+
+The router's word data no longer leads the setup list: the worst four paths run
+inside the output gate's product, from one lookup register into
+``partial_high[2]``, which the swap stage after routing reaches. Three pins stay
+over the 320 ps slew limit on the global-route estimate, one of them in the
+router (``u_router/_8366_``, an INVx1 driving ``ld_data[319]`` into ``u_part2``,
+346.3 ps), the others two buffers of ``pb_data[158]`` and ``seq_rd_en[3]``
+(333.4 and 327.0 ps). Droute 8 of the earlier RTL had 29 such pins at sign-off;
+the estimate here is not a sign-off figure.
+
+The tree step balanced the partitions' clock pins 34 ps ahead of the top's flops
+at SS, with the partitions then 44 ps behind them at FF::
+
+   cts: u_part0/clk slow at 466.4 ps with 0 delay buffers, 870.7 ps with its insertion, flops at 904.4 ps
+   cts: u_part0/clk fast at 311.0 ps with 0 delay buffers, 604.7 ps with its insertion, flops at 561.1 ps
+
+The top's own tree scales from SS to FF by 0.62 and the path through a partition
+by 0.69, so no single delay ahead of the partitions brings both corners within
+the clock check's 30 ps boundary spread; that needs the two paths to scale
+alike, and it is open.
+
+What failed or went unchecked
+-----------------------------
+
+This top is not routed in detail, and its views are not the routed partition's.
+Flat timing ran only as the development run above (ideal clocks, no parasitics).
