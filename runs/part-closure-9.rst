@@ -145,11 +145,33 @@ route is 2.3 ps above droute 5's (+6.1 ps), so the detailed route can start from
 this database. It was not started, because it and the sign-off could not end
 within the session.
 
+Droute 6
+--------
+
+Groute 9 went on to detailed routing in the next session (``make part-gds`` from a worktree
+of commit ``42c2467``, 12 threads held to twelve cores, first beside the top's early run of
+``top-closure-11.rst`` and a CI run on the other three). Each iteration took about 1.7 times
+as long as droute 5's, for about as many violations, and the fifth iteration's last windows
+ran on one or two threads for over half an hour:
+
+=========  ==========  ==========  ==========================
+Iteration  Violations  Time        Peak memory (cumulative)
+=========  ==========  ==========  ==========================
+0          33,074      52.8 min    33.5 GB
+1          6,072       88.0 min    37.0 GB
+2          4,786       70.5 min    37.0 GB
+3          259         44.5 min    37.0 GB
+4          50          9.7 min     37.0 GB
+5          44 at 60%   38.7 min    37.0 GB
+=========  ==========  ==========  ==========================
+
+The route was still running when this record was written, 5 h 12 min after it started.
+
 What failed or went unchecked
 -----------------------------
 
-No partition layout of the current RTL was routed in detail or signed off, and the top was
-not laid out on its new RTL (``4b670a7``). The equivalence proof above covers the
+No partition layout of the current RTL was signed off, and the top was
+not routed on its new RTL (``4b670a7``). The equivalence proof above covers the
 state update of ``a9e3123``; for the current commit that file is the signed-off
 one. The glue in ``attn_part`` that selects the divider and the sums was not
 proved apart from the sign-off's own equivalence check, which has not run on a

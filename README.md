@@ -31,10 +31,15 @@ layout and sign-off figure below comes from the earlier RTL (`2b16922`, the part
   83,674, in the exponent table and the rotation network), so the partition is laid out and
   signed off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
   of setup at its global route. The rebuild from commit `2b9a9c3` meets setup by 8.4 ps and hold
-  by 6.2 ps at global route with no overflow, and has not been routed in detail
+  by 6.2 ps at global route with no overflow (groute 9). Its detailed route (droute 6) had come
+  down to 50 violations after five iterations and was still in its sixth, 5 h 12 min after it
+  started, when this was written; it has no routed, swapped or signed-off figure yet
   (`runs/part-closure-9.rst`).
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
-  nets stay within the port. The top has not been laid out on this RTL.
+  nets stay within the port. On views written from the rebuilt partition's clock tree, the top
+  reaches global route at -8.4 ps of setup (groute 28, against -27.3 ps for groute 26 of the
+  earlier RTL), and the router's words no longer lead its setup list; it has not been routed on
+  this RTL (`runs/top-closure-11.rst`).
 
 The figures of the earlier RTL:
 
@@ -113,17 +118,19 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   it. The scan-input proof's failure there was the proof's own: its fanout search stopped at
   the partitions' boundary, so their scan inputs reached no endpoint. The search is now flat,
   its self-test plants inputs inside a submodule, and on the placed top of the current RTL
-  (development run, `runs/top-closure-11.rst`) all 26 core scan inputs reach an SI pin held by
-  scan_en; flat timing has not run on routed databases since. The clock check's boundary spread between the partitions' registers and the top's is 95.7 ps at
-  SS and 54.9 ps at FF (at most 30 ps).
+  (development run, `runs/top-closure-11.rst`) all 26 core scan inputs reach an SI pin held at
+  0 by scan_en; flat timing has not run on routed databases since. The clock check's boundary
+  spread between the partitions' registers and the top's is 95.7 ps at SS and 54.9 ps at FF (at
+  most 30 ps). The top's own tree scales from SS to FF by about 0.62 and the path through a
+  partition by about 0.69 (groute 28), so one delay ahead of the partitions cannot bring both
+  corners within it.
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
-- Layout of the current RTL. The partition's rebuild of the current RTL stands at global route
-  (groute 9), and the top has not been laid out on commit
-  `4b670a7`, whose per-port half registers answer the top's worst setup path of groute 26
-  (-27.3 ps into the port-3 router words, `runs/top-closure-9.rst`) and the slew pins of the
-  word selection. Both levels need sign-off again in both revisions, and the top's hand-off
-  views follow from them.
+- Layout of the current RTL. The partition's rebuild of the current RTL was in detailed
+  routing (droute 6) when this was written, and the top of commit `4b670a7` has reached global
+  route only on early partition views (groute 28), where three pins stay over the slew limit on
+  the estimate. Both levels need sign-off again in both revisions, and the top's hand-off views
+  follow from them.
 - Partition utilization, 60.63% against at most 56% (`runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
