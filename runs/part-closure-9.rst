@@ -151,8 +151,14 @@ Droute 6
 Groute 9 went on to detailed routing in the next session (``make part-gds`` from a worktree
 of commit ``42c2467``, 12 threads held to twelve cores, first beside the top's early run of
 ``top-closure-11.rst`` and a CI run on the other three). Each iteration took about 1.7 times
-as long as droute 5's, for about as many violations, and the fifth iteration's last windows
-ran on one or two threads for over half an hour:
+as long as droute 5's, for about as many violations. Ten violations (M2 and M3 spacing, one
+V3 cut spacing) stood through three iterations with the wire length unchanged, and the eighth
+iteration cleared them. The route ended with 0 violations after 6 h 6 min (57.3 CPU hours,
+peak 38.1 GB), 22,418 s for the stage with the fillers::
+
+   [INFO DRT-0267] cpu time = 57:17:25, elapsed time = 06:06:11, memory = 31169.98 (MB), peak = 38146.35 (MB)
+   route: 0 violations after detailed routing, 0 antenna violations
+   supply: every pin on VDD or VSS, both grids connected
 
 =========  ==========  ==========  ==========================
 Iteration  Violations  Time        Peak memory (cumulative)
@@ -162,10 +168,11 @@ Iteration  Violations  Time        Peak memory (cumulative)
 2          4,786       70.5 min    37.0 GB
 3          259         44.5 min    37.0 GB
 4          50          9.7 min     37.0 GB
-5          44 at 60%   38.7 min    37.0 GB
+5          11          66.7 min    38.1 GB
+6          10          4.2 min     38.1 GB
+7          10          4.0 min     38.1 GB
+8          0           25.7 min    38.1 GB
 =========  ==========  ==========  ==========================
-
-The route was still running when this record was written, 5 h 12 min after it started.
 
 What failed or went unchecked
 -----------------------------
