@@ -174,11 +174,67 @@ Iteration  Violations  Time        Peak memory (cumulative)
 8          0           25.7 min    38.1 GB
 =========  ==========  ==========  ==========================
 
+Swaps and the final stage
+-------------------------
+
+The swap and final stages then ran at commit ``0b3f7f0``, where both read the extraction
+with ``-corner`` for each loaded corner. The first swap stage of this database had started
+at ``42c2467``, which read it once for both corners, and was stopped after its first report;
+the two readings of the same extraction differ at FF::
+
+   swap start fast: setup wns 193.3 ps, tns 0.0 ps, hold wns -1.2 ps, tns -1.8 ps   (one read_spef)
+   swap start fast: setup wns 192.9 ps, tns 0.0 ps, hold wns -0.5 ps, tns -0.5 ps   (one a corner)
+
+The extraction read setup 47.2 ps under the global route's estimate (-38.8 ps at SS). The
+swap stage (613 s with its extraction) swapped 299 cells, 293 for setup, 3 for hold and 3
+slew drivers, and the final stage (247 s) reads::
+
+   swap: 0 added, 0 removed, 0 resized, 299 swapped, 0 moved, 0 rewired
+   final slow 0.980 ns: setup wns 7.4 ps, tns 0.0 ps, hold wns 13.8 ps, tns 0.0 ps
+   final fast 0.980 ns: setup wns 193.4 ps, tns 0.0 ps, hold wns 2.1 ps, tns 0.0 ps
+   final slow 0.943 ns: setup wns -29.6 ps, tns -1795.0 ps
+   final: 209505 cells, LVT 63015, RVT 104318, SLVT 42172 (20.1%)
+
+The final stage's own extraction lists 17 pins over the 320 ps slew limit
+(``final_electrical.rpt``, up to 347.4 ps): the SE pins of the clock-gate clones of two
+state-slot pieces (``g_slot[2]`` and ``g_slot[3]``, ``g_word[2].g_pair[5]``) and ten B pins
+in ``u_slots``. A second slew round found no driver left to swap, and the swap stage adds no
+buffer.
+
+``make check-part`` on ``final.odb``::
+
+   FAIL  utilization            60.96% (target 53%, allowed 52% to 56%)
+   PASS  scan_chains            5 chains of 1956 1956 1956 1956 1956 flops
+   PASS  slvt_share             20.4% SLVT of 95615 cells (LVT 26513, RVT 49561, SLVT 19541, other 0; at most 32%)
+
+Every other item passed. ``make scan-shift-part`` on ``final.v`` shifted all five chains
+straight (1,956 flops each, 105 bits compared a chain, 0 differ; ``SCAN PASS``, 219 s).
+
+Sign-off
+--------
+
+``signoff run signoff/attn_part.toml -j 11 --record`` (commit ``eb71d97``, 2,703 s beside the
+top's run at low priority)::
+
+   FAIL  electrical   7 of 13 items passed, 332 s
+         fail slew/func/SS: 17 pins over; worst u_slots/g_slot[2].g_word[2].g_pair[5].g_piece.u_gate/u_icg_clone18/SE 0.3474 ns (at most 0.32)
+         fail slew/func/FF: 11 pins over; worst u_slots/g_slot[2].g_word[2].g_pair[5].g_piece.u_gate/u_icg_clone18/SE 0.3449 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 347 s
+   PASS  ir           2 of 2 items passed, 2659 s
+   SIGNOFF FAIL attn_part (not signed off): 26 passed; failed: electrical
+
+The shift mode and TT fail on the same pins. The IR drop is 0.287% on VDD and 0.321% on VSS
+(at most 0.5%). The slew is nearly the same at FF as at SS, so wire and load, not cell speed,
+set it: two of the ten B pins checked hang on ``u_slots/net9712``, one SLVT BUFx6f driving 26
+loads over about 51 by 50 um, which no threshold swap can speed further. The global route's
+repair saw no pin over the limit on its estimate. Mending it needs buffers, either by an ECO
+with routing or by a slew margin in the global route's repair and a new detailed route.
+
 What failed or went unchecked
 -----------------------------
 
-No partition layout of the current RTL was signed off, and the top was
-not routed on its new RTL (``4b670a7``). The equivalence proof above covers the
+The partition of the current RTL fails sign-off on slew alone, and its ECO revision has not
+run; the top was not routed on its new RTL (``4b670a7``). The equivalence proof above covers the
 state update of ``a9e3123``; for the current commit that file is the signed-off
 one. The glue in ``attn_part`` that selects the divider and the sums was not
 proved apart from the sign-off's own equivalence check, which has not run on a
