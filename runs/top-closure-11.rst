@@ -87,10 +87,25 @@ at SS, with the partitions then 44 ps behind them at FF::
    cts: u_part0/clk slow at 466.4 ps with 0 delay buffers, 870.7 ps with its insertion, flops at 904.4 ps
    cts: u_part0/clk fast at 311.0 ps with 0 delay buffers, 604.7 ps with its insertion, flops at 561.1 ps
 
-The top's own tree scales from SS to FF by 0.62 and the path through a partition
-by 0.69, so no single delay ahead of the partitions brings both corners within
-the clock check's 30 ps boundary spread; that needs the two paths to scale
-alike, and it is open.
+On these views the top's own tree scales from SS to FF by 0.62 and the path
+through a partition by 0.69, so no single delay ahead of the partitions brings
+both corners within the clock check's 30 ps boundary spread.
+
+The views of the routed partition (droute 6 of ``part-closure-9.rst``) give a
+shorter insertion, 333.3 ps at SS and 214.5 ps at FF against 404.4 and 293.7 ps
+from the clock-tree stage. A top run on them (commit ``6f3304d``, at low priority
+beside the partition's sign-off) reached the end of its tree step, where one delay
+buffer ahead of each partition leaves the partitions' registers 17.3 ps after the
+top's flops at SS and 27.5 ps at FF, both within 30 ps::
+
+   cts: u_part0/clk slow at 507.6 ps with 1 delay buffers, 840.9 ps with its insertion, flops at 823.6 ps
+   cts: u_part0/clk fast at 327.6 ps with 1 delay buffers, 542.1 ps with its insertion, flops at 514.6 ps
+   cts: setup at 980 ps (slow), wns 7.0 ps, tns 0.0 ps
+   cts: hold at fast, wns -11.7 ps, tns -71.0 ps
+
+These are the tree step's own figures for the flops and the partitions' clock
+pins, not the clock check's spread over every register on the boundary, which
+needs the routed top. The run's global route had not ended when this was written.
 
 What failed or went unchecked
 -----------------------------

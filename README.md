@@ -125,9 +125,10 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   (development run, `runs/top-closure-11.rst`) all 26 core scan inputs reach an SI pin held at
   0 by scan_en; flat timing has not run on routed databases since. The clock check's boundary
   spread between the partitions' registers and the top's is 95.7 ps at SS and 54.9 ps at FF (at
-  most 30 ps). The top's own tree scales from SS to FF by about 0.62 and the path through a
-  partition by about 0.69 (groute 28), so one delay ahead of the partitions cannot bring both
-  corners within it.
+  most 30 ps). On views of the rebuilt partition's clock-tree stage the top's tree scaled from SS
+  to FF by about 0.62 and the path through a partition by about 0.69 (groute 28); on the routed
+  droute 6 views the tree step reads the partitions' registers 17.3 ps after the top's flops at
+  SS and 27.5 ps at FF (`runs/top-closure-11.rst`), which the routed top has yet to confirm.
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
 - Layout of the current RTL. The partition's rebuild (droute 6) fails sign-off only on the
