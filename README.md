@@ -30,14 +30,15 @@ their build machine. Since then the RTL has changed:
   shipped 16 lanes neither is built, and the state update's source is again that of the
   signed-off RTL. Synthesis still maps the partition into a new netlist (83,645 cells against
   83,674, in the exponent table and the rotation network), so the partition is laid out and
-  signed off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
+  goes through sign-off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
   of setup at its global route. The rebuild from commit `2b9a9c3` (groute 9, +8.4 ps at global
   route) routes to 0 violations in 6 h 6 min (droute 6), and after 299 threshold swaps meets
   setup at SS by 7.4 ps and hold at FF by 2.1 ps (flow `0b3f7f0`). `signoff run
   signoff/attn_part.toml --record` on it gives SIGNOFF FAIL: 26 checks pass, among them slack, IR
-  (0.321%), DRC, LVS, equivalence and gate-level simulation, and only electrical fails, where 17 pins at SS stay over the 320 ps slew limit (up to 347.4 ps), the SE pins
-  of clock-gate clones of two state-slot pieces and ten gate inputs in `u_slots`, which no
-  threshold swap mends (`runs/part-closure-9.rst`). The partition's ECO revision has not run
+  (0.321%), DRC, LVS, equivalence and gate-level simulation, and only electrical fails, where
+  17 pins at SS stay over the 320 ps slew limit (up to 347.4 ps), the SE pins of clock-gate
+  clones of two state-slot pieces and ten gate inputs in `u_slots`, which no threshold swap
+  mends (`runs/part-closure-9.rst`). The partition's ECO revision has not run
   on it.
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. On views written from the rebuilt partition's clock tree, the top
