@@ -95,6 +95,7 @@ groute 9           attn_part    global route      +8.4      0         +6.2      
 place 6            attn_engine  placement         +0.3      0         not run    20          not run  n/a         top-closure-11.rst
 groute 28          attn_engine  global route      -8.4      -24.7     -2.4       0           not run  n/a         top-closure-11.rst
 droute 6           attn_part    final stage       +7.4      0         +2.1       0           0        n/a         part-closure-9.rst
+groute 29          attn_engine  global route      -28.5     -130.1    +0.6       0           not run  n/a         top-closure-11.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,

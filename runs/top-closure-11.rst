@@ -105,7 +105,18 @@ top's flops at SS and 27.5 ps at FF, both within 30 ps::
 
 These are the tree step's own figures for the flops and the partitions' clock
 pins, not the clock check's spread over every register on the boundary, which
-needs the routed top. The run's global route had not ended when this was written.
+needs the routed top. Its global route (groute 29, 1,528 s, no overflow) then reads::
+
+   groute: setup at 980 ps (slow), wns -28.5 ps, tns -130.1 ps
+   groute: setup at 943 ps (slow), wns -65.5 ps, tns -719.4 ps
+   groute: hold at slow, wns 7.6 ps, tns 0.0 ps
+   groute: hold at fast, wns 0.6 ps, tns 0.0 ps
+   groute: electrical violations in groute_electrical.rpt: 12 lines
+
+The worst path is again inside the output gate (``lookup_outputs[40]`` to
+``partial_high[2][22]``), 12 pins are over the slew limit on the estimate, and
+the mean register arrival is 888.7 ps at SS and 544.5 ps at FF against 854.7
+and 544.4 ps at the partitions' registers. It was not routed in detail.
 
 What failed or went unchecked
 -----------------------------
