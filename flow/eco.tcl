@@ -521,18 +521,38 @@ proc eco_place_cells {block names} {
 }
 
 # Remove the wires of every net whose pins changed or moved
-# The nets of removed instances come from the record, since those instances are gone.
+# The nets of removed instances come from the record, since those instances are gone. An
+# added, resized, moved or removed cell takes the wires of all its nets. A cell that is only
+# rewired takes those of the nets on the pins whose connection changed, so that a clock gate
+# whose SE pin moves to a new buffer keeps the wires of its clock nets.
 proc eco_destroy_wires {block record changes} {
   set nets {}
+  set moved_cells {}
+  foreach kind {added resized moved removed} {
+    foreach name [dict get $changes $kind] {
+      dict set moved_cells $name 1
+    }
+  }
   foreach kind {added resized moved rewired removed} {
     foreach name [dict get $changes $kind] {
-      set pairs {}
+      set old {}
       if {[dict exists $record $name]} {
-        set pairs [lindex [dict get $record $name] 3]
+        set old [lindex [dict get $record $name] 3]
       }
+      set new {}
       set inst [$block findInst $name]
       if {$inst ne "NULL"} {
-        lappend pairs {*}[eco_connections $inst]
+        set new [eco_connections $inst]
+      }
+      if {[dict exists $moved_cells $name]} {
+        set pairs [concat $old $new]
+      } else {
+        set pairs {}
+        foreach pair [concat $old $new] {
+          if {$pair ni $old || $pair ni $new} {
+            lappend pairs $pair
+          }
+        }
       }
       foreach pair $pairs {
         set net [string range $pair [expr {[string first = $pair] + 1}] end]

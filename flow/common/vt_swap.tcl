@@ -255,22 +255,23 @@ proc vt_swap_slew {block target_ps hold_margin slvt_cap reannotate report stage 
     close $stream
     set drivers {}
     set pattern {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}
+    # The report spells names as the timer does, so the pins and their drivers are found
+    # through the timer; the database spells bus indices escaped, and a lookup by the
+    # report's name there missed every pin of an instance with a bus index in its name.
     foreach {line pin_name} [regexp -all -line -inline $pattern $text] {
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"
-          || [[$iterm getNet] getSigType] eq "CLOCK"} {
-        continue
-      }
-      foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-          dict set drivers [[$candidate getInst] getName] \
-            [[$candidate getInst] getName]/[[$candidate getMTerm] getName]
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        if {[get_ports -quiet $pin_name] ne ""} {
+          continue
         }
+        error "$stage: the slew report names $pin_name, which the timer does not find"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [[sta::sta_to_db_inst [$driver instance]] getName] [get_full_name $driver]
       }
     }
     set round_swaps {}

@@ -7,7 +7,7 @@ PART_ORFS_RESULTS = $(PART_BUILD)/results/asap7/attn_part/base
 PART_ORFS_REPORTS = $(PART_BUILD)/reports/asap7/attn_part/base
 PART_OPENROAD = PART_BUILD=$(PART_BUILD) PART_SDC=$(PART_SDC) openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-swap part-final \
+.PHONY: part-synth part-floorplan part-pdn part-scan part-place part-cts part-groute part-route part-repair part-swap part-final \
   part-gds part-check part-ci part-force
 
 part-synth: $(PART_BUILD)/synth.v
@@ -18,6 +18,7 @@ part-place: $(PART_BUILD)/placed.odb
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
+part-repair: $(PART_BUILD)/repaired.odb
 part-swap: $(PART_BUILD)/swapped.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
@@ -63,7 +64,11 @@ $(PART_BUILD)/stamps/groute: $(PART_BUILD)/cts.odb flow/part/session.tcl flow/pa
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/groute.odb flow/part/session.tcl flow/part/droute.tcl $(PART_SDC) part-force
 	$(part_stamp)
 
-$(PART_BUILD)/stamps/swap: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/swap.tcl flow/eco.tcl flow/common/vt_swap.tcl \
+$(PART_BUILD)/stamps/repair: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl $(PART_SDC) \
+    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py part-force
+	$(part_stamp)
+
+$(PART_BUILD)/stamps/swap: $(PART_BUILD)/repaired.odb flow/part/session.tcl flow/part/swap.tcl flow/eco.tcl flow/common/vt_swap.tcl \
     $(PART_SDC) part-force
 	$(part_stamp)
 
@@ -109,6 +114,21 @@ $(PART_BUILD)/groute.odb: $(PART_BUILD)/stamps/groute
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 	$(call part_timed,$(subst -threads 4,-threads 12,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
+
+# Buffer the nets whose routed wires put a pin over the slew target, and route them again
+# Extraction, repair, the ECO route of the changed nets (with the nets within 3 um of them
+# kept as regular nets) and the finish, each on 4 threads.
+$(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
+	rm -f $@ $(PART_BUILD)/repair_patched.* $(PART_BUILD)/repair_unrouted.txt $(PART_BUILD)/repair_eco_*
+	$(call part_timed,REPAIR_PHASE=extract $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_extract.log flow/part/repair.tcl,repair_extract)
+	$(call part_timed,REPAIR_PHASE=edit $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_edit.log flow/part/repair.tcl,repair_edit)
+	test -s $(PART_BUILD)/repair_unrouted.txt || { echo "repair: no count of nets to route"; exit 1; }
+	if [ "$$(cat $(PART_BUILD)/repair_unrouted.txt)" -gt 0 ]; then \
+	  flow/eco_route.sh $(PART_BUILD)/repair_patched.def \
+	    $(PART_BUILD)/repair_spliced.def $(PART_BUILD)/repair_eco 4 $(PART_LEF_FILES) \
+	  && REPAIR_PHASE=finish $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_finish.log flow/part/repair.tcl \
+	  || { rm -f $@; exit 1; }; \
+	fi
 
 # Mend setup on the extracted wires by threshold swaps, which move no cell and change no wire
 $(PART_BUILD)/swapped.odb: $(PART_BUILD)/stamps/swap

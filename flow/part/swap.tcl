@@ -1,11 +1,11 @@
-# Partition threshold swaps on the routed database
+# Partition threshold swaps on the routed and repaired database
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/../eco.tcl
 source [file dirname [info script]]/../common/vt_swap.tcl
 set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
-read_db $build_dir/routed.odb
+read_db $build_dir/repaired.odb
 
 # Extract in a session of its own
 # A swap in the session that had extracted crashed in the global router's callback
