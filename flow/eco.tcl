@@ -589,3 +589,98 @@ proc eco_slvt_share {block} {
   }
   return [list $slvt $cells]
 }
+
+# Slew repair on a routed database (the repair stages of both levels)
+# eco_slew_edit buffers the nets with a pin over target_ps on the parasitics that reannotate
+# (a Tcl script) reads, places the new and resized cells in the gaps, removes the wires of the
+# nets it changed and writes PREFIX_patched.def for flow/eco_route.sh, PREFIX_unrouted.txt
+# with the count of nets to route and PREFIX_patched.odb with the rows filled. connect (a Tcl
+# script) puts new cells on the supplies. With no pin over the target it writes the count 0
+# and nothing else, and the caller keeps its database. Returns the count.
+proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect} {
+  set_max_transition $target_ps [current_design]
+  set over [sta::max_slew_violation_count]
+  puts "repair: $over pins over $target_ps ps on the extraction"
+  file delete ${prefix}_unrouted.txt
+  if {$over == 0} {
+    set stream [open ${prefix}_unrouted.txt w]
+    puts $stream 0
+    close $stream
+    return 0
+  }
+
+  # Take the fillers out and record the cells
+  # Removing the fillers leaves the timer's parasitics inconsistent (EST-0104 in
+  # repair_design), so the estimate and the extraction are read again after it.
+  eco_remove_fillers $block
+  set record [eco_record $block]
+  estimate_parasitics -placement
+  uplevel #0 $reannotate
+
+  # Buffer the nets over the target
+  # With every net routed, the resizer's edits go through the global router's incremental
+  # callback, which crashes in a session that never ran global_route (runs/eco.rst, trial 3).
+  # With the check answering no, the resizer estimates the nets it edits from placement.
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  repair_design -verbose
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  eco_report_slack "repair buffered" $corners
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/repair_buffered_electrical.rpt
+
+  # Place the new and resized cells in the gaps
+  eco_legalize $block [eco_changes $block $record]
+  check_placement -verbose
+  set changes [eco_changes $block $record]
+  eco_report_changes "repair placed" $changes
+  foreach kind {removed swapped} {
+    if {[llength [dict get $changes $kind]]} {
+      error "repair: [llength [dict get $changes $kind]] cells $kind, the stage only adds and resizes"
+    }
+  }
+
+  # Remove the wires of the changed nets and write the patched DEF
+  # The DEF for routing is written before the rows are filled; fillers have no shapes.
+  eco_destroy_wires $block $record $changes
+  uplevel #0 $connect
+  write_def ${prefix}_patched.def
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  set stream [open ${prefix}_unrouted.txt w]
+  puts $stream $unrouted
+  close $stream
+  puts "repair: $unrouted nets to route"
+
+  # Fill the rows here, in the session that took the fillers out
+  eco_fill_gaps $block
+  check_placement -verbose
+  uplevel #0 $connect
+  write_db ${prefix}_patched.odb
+  return $unrouted
+}
+
+# eco_slew_finish reads PREFIX_patched.odb and puts on it the wiring that flow/eco_route.sh
+# wrote to PREFIX_eco_wires.tcl, and fails if a net is left without wires.
+proc eco_slew_finish {prefix} {
+  read_db ${prefix}_patched.odb
+  eco_apply_wires ${prefix}_eco_wires.tcl
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "repair: $unrouted nets without wires after the ECO route"
+  }
+  check_placement
+}

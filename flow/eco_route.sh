@@ -1,9 +1,7 @@
 #!/bin/bash
 # Route the nets of a patched DEF in passes
-# usage: [ECO_FIRST_PASS=N] [ECO_KEEP=BOXES@MICRONS] [ECO_SIGNAL_LAYERS=.. ECO_CLOCK_LAYERS=..] eco_route.sh PATCHED_DEF OUT_DEF WORK_PREFIX THREADS LEF...
+# usage: [ECO_FIRST_PASS=N] [ECO_SIGNAL_LAYERS=.. ECO_CLOCK_LAYERS=..] eco_route.sh PATCHED_DEF OUT_DEF WORK_PREFIX THREADS LEF...
 #
-# ECO_KEEP names a file of boxes (x0 y0 x1 y1 in database units): the routed nets within
-# that distance of a box stay regular nets with their wires instead of special wiring.
 # The first pass holds every routed net and stops after the guide-tile iterations, because
 # the stubborn-tile iterations took the partition's session past 44 GB. Each later pass also
 # releases the nets that the violations left by the earlier passes name or touch; a violation
@@ -28,15 +26,11 @@ route_pass() {
   local pass=$1 def_in=$2 reports=$3
   shift 3
   echo "eco route pass $pass: from $def_in"
-  local keep=()
-  if [ -n "${ECO_KEEP:-}" ]; then
-    keep=("keep=$ECO_KEEP")
-  fi
   if [ -z "$reports" ]; then
-    python3 "$script_dir/common/def_wires.py" hold "$def_in" "$tech_lef" "${work}_hold$pass.tcl" "${keep[@]}"
+    python3 "$script_dir/common/def_wires.py" hold "$def_in" "$tech_lef" "${work}_hold$pass.tcl"
   else
     python3 "$script_dir/common/def_wires.py" hold "$def_in" "$tech_lef" "${work}_hold$pass.tcl" \
-      "$reports" 0 "${keep[@]}"
+      "$reports" 0
   fi
   env "$@" ECO_LEFS="$lefs" ECO_DEF_IN="$def_in" ECO_HOLD="${work}_hold$pass.tcl" \
     ECO_DEF_OUT="${work}_routed$pass.def" ECO_SIGNAL_LAYERS="$signal_layers" ECO_CLOCK_LAYERS="$clock_layers" \

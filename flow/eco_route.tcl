@@ -67,14 +67,6 @@ proc release_net {name} {
   incr ::released
 }
 set ::released 0
-proc keep_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco route: kept net $name has no wire in the database"
-  }
-  dict set ::kept $name 1
-}
-set ::kept {}
 source $::env(ECO_HOLD)
 
 set to_route {}
@@ -83,23 +75,19 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    if {[dict exists $::kept [$net getName]]} {
-      continue
-    }
     error "eco route: [$net getName] has a wire that the DEF's decoding missed"
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend to_route [$net getName]
   }
 }
-puts "eco route: $::held nets held as special wiring ($::held_shapes shapes), [dict size $::kept] kept\
-  with their wires, $::released released, [llength $to_route] nets to route"
+puts "eco route: $::held nets held as special wiring ($::held_shapes shapes), $::released released,\
+  [llength $to_route] nets to route"
 if {![llength $to_route]} {
   error "eco route: no net without wires, nothing to route"
 }
-# The kept nets are listed too, since the router may move their wires to mend a violation
 set listing [open ${stem}_nets.txt w]
-puts $listing [join [lsort [concat $to_route [dict keys $::kept]]] \n]
+puts $listing [join [lsort $to_route] \n]
 close $listing
 
 # Route the nets without wires

@@ -1,4 +1,4 @@
-# Top threshold swaps on the routed database
+# Top threshold swaps on the routed and repaired database
 
 set script_dir [file dirname [info script]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -8,7 +8,7 @@ file mkdir $reports
 source $script_dir/timing.tcl
 source $script_dir/../eco.tcl
 source $script_dir/../common/vt_swap.tcl
-read_db $build/5_route.odb
+read_db $build/5_repaired.odb
 set block [ord::get_db_block]
 
 
