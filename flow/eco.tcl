@@ -628,6 +628,7 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
   repair_design -verbose
   rename ::design_is_routed {}
   rename ::eco_design_is_routed ::design_is_routed
+  eco_split_slow_loads $block BUFx6f_ASAP7_75t_L
   eco_report_slack "repair buffered" $corners
   report_check_types -max_slew -max_capacitance -violators > $report_dir/repair_buffered_electrical.rpt
 
@@ -665,6 +666,57 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
   uplevel #0 $connect
   write_db ${prefix}_patched.odb
   return $unrouted
+}
+
+# Split the loads that repair_design left over the slew limit
+# repair_design decides by its own estimate of a net's wire, and on droute 6 it left the
+# clock gates' SE net (21 loads, 347 ps on the extraction) as it was (part-closure-10). The
+# load pins still over the limit on each net go to a new buffer at their centre, which the
+# caller legalizes. The report spells names as the timer does, so the pins are found through
+# the timer. Returns the number of buffers.
+proc eco_split_slow_loads {block buffer_cell} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set nets {}
+  set pattern {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}
+  foreach {line pin_name} [regexp -all -line -inline $pattern $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $pin_name] ne ""} {
+        continue
+      }
+      error "repair: the slew report names $pin_name, which the timer does not find"
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend nets [get_full_name $net] $pin
+  }
+  set added 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name pins} $nets {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    insert_buffer -buffer_cell [get_lib_cells $buffer_cell] -net [get_nets $name] -load_pins $pins \
+      -location $location -buffer_name split_slew
+    puts [format "repair: %d loads of %s over the limit moved to a new %s at (%.1f, %.1f) um" \
+      $count $name $buffer_cell {*}$location]
+    incr added
+  }
+  puts "repair: $added buffers split loads that repair_design left over the limit"
+  return $added
 }
 
 # eco_slew_finish reads PREFIX_patched.odb and puts on it the wiring that flow/eco_route.sh
