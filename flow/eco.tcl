@@ -673,7 +673,8 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
 # clock gates' SE net (21 loads, 347 ps on the extraction) as it was (part-closure-10). The
 # load pins still over the limit on each net go to a new buffer at their centre, which the
 # caller legalizes. The report spells names as the timer does, so the pins are found through
-# the timer. Returns the number of buffers.
+# the timer. With both corners read the cell name matches a cell of each corner's library,
+# and the first stands for it. Returns the number of buffers.
 proc eco_split_slow_loads {block buffer_cell} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -709,7 +710,7 @@ proc eco_split_slow_loads {block buffer_cell} {
     }
     set count [llength $pins]
     set location [list [expr {$x / $count}] [expr {$y / $count}]]
-    insert_buffer -buffer_cell [get_lib_cells $buffer_cell] -net [get_nets $name] -load_pins $pins \
+    insert_buffer -buffer_cell [lindex [get_lib_cells $buffer_cell] 0] -net [get_nets $name] -load_pins $pins \
       -location $location -buffer_name split_slew
     puts [format "repair: %d loads of %s over the limit moved to a new %s at (%.1f, %.1f) um" \
       $count $name $buffer_cell {*}$location]
