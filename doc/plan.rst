@@ -855,11 +855,16 @@ nets by slack with the layers' resistance in view, and repairs slew (20% margin)
 capacitance, setup and hold on that estimate with the extraction's larger
 capacitance per um, in rounds that each read the incremental global route of their
 own changes. The detailed route (``make part-route``) then runs to the router's
-end. Setup is mended on the extraction by threshold swaps alone
-(``make part-swap``, ``flow/part/swap.tcl``), which move no cell and change no
-wire. The router does not check corner spacing against wires held as special
-wiring (1,819 misses in ``runs/part-closure-5.rst``), and the ECO round's
-routing holds other nets in the same way, so it meets the same limit.
+end. Slew is mended on the extraction of the routed wires by the repair stage
+(``make part-repair``, ``flow/part/repair.tcl``; ``make top-repair`` at the top):
+every net with a pin over 290 ps is buffered by the resizer, the load pins it
+leaves over the limit go to a new buffer at their centre, and the changed nets
+are routed again by the ECO route below. Setup is then mended on the extraction
+by threshold swaps alone (``make part-swap``, ``flow/part/swap.tcl``), which move
+no cell and change no wire. The router does not check corner spacing against
+wires held as special wiring (1,819 misses in ``runs/part-closure-5.rst``), and
+the repair stage and the ECO round's routing hold other nets in the same way, so
+they meet the same limit; sign-off's routing and DRC checks judge their wires.
 
 ``tools/eco_count.tcl`` counts the instances that were added, removed, resized,
 swapped to another threshold, moved or rewired, against the base database and over all

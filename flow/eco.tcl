@@ -593,8 +593,8 @@ proc eco_slvt_share {block} {
 # Slew repair on a routed database (the repair stages of both levels)
 # eco_slew_edit buffers the nets with a pin over target_ps on the parasitics that reannotate
 # (a Tcl script) reads, places the new and resized cells in the gaps, removes the wires of the
-# nets it changed and writes PREFIX_patched.def for flow/eco_route.sh, PREFIX_unrouted.txt
-# with the count of nets to route and PREFIX_patched.odb with the rows filled. connect (a Tcl
+# nets it changed and writes PREFIX_unrouted.txt with the count of nets to route and
+# PREFIX_patched.odb with the rows filled, for eco_slew_route. connect (a Tcl
 # script) puts new cells on the supplies. With no pin over the target it writes the count 0
 # and nothing else, and the caller keeps its database. Returns the count.
 proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect} {
@@ -643,11 +643,9 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
     }
   }
 
-  # Remove the wires of the changed nets and write the patched DEF
-  # The DEF for routing is written before the rows are filled; fillers have no shapes.
+  # Remove the wires of the changed nets
   eco_destroy_wires $block $record $changes
   uplevel #0 $connect
-  write_def ${prefix}_patched.def
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -720,20 +718,37 @@ proc eco_split_slow_loads {block buffer_cell} {
   return $added
 }
 
-# eco_slew_finish reads PREFIX_patched.odb and puts on it the wiring that flow/eco_route.sh
-# wrote to PREFIX_eco_wires.tcl, and fails if a net is left without wires.
-proc eco_slew_finish {prefix} {
+# eco_slew_route reads PREFIX_patched.odb, takes the fillers out and routes the nets without
+# wires in detail on the whole database: the global router routes only those nets, and the
+# detailed router keeps the wires of every other net through its first three iterations and
+# then mends the violations left, which may move wires of the nets next to them. Every net
+# stays a regular net, so the router checks corner spacing between the new wires and the old,
+# which it does not against the special wiring of flow/eco_route.sh (46 corner-spacing misses
+# in sign-off after that route, part-closure-10). The rows are filled again as the route stage
+# fills them. Returns {violations antenna_violations unrouted_nets}.
+proc eco_slew_route {prefix signal_layers clock_layers drc_report antenna_report} {
   read_db ${prefix}_patched.odb
-  eco_apply_wires ${prefix}_eco_wires.tcl
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  eco_remove_fillers $block
+  global_route -verbose
+  detailed_route -output_drc $drc_report -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $antenna_report]
   set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
     }
   }
-  if {$unrouted} {
-    error "repair: $unrouted nets without wires after the ECO route"
+  puts "repair: $drc_count violations after detailed routing, $antenna_violations antenna\
+    violations, $unrouted nets without wires"
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
+  filler_placement $fillers
   check_placement
+  return [list $drc_count $antenna_violations $unrouted]
 }

@@ -65,7 +65,7 @@ $(PART_BUILD)/stamps/route: $(PART_BUILD)/groute.odb flow/part/session.tcl flow/
 	$(part_stamp)
 
 $(PART_BUILD)/stamps/repair: $(PART_BUILD)/routed.odb flow/part/session.tcl flow/part/repair.tcl flow/eco.tcl $(PART_SDC) \
-    flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py part-force
+    part-force
 	$(part_stamp)
 
 $(PART_BUILD)/stamps/swap: $(PART_BUILD)/repaired.odb flow/part/session.tcl flow/part/swap.tcl flow/eco.tcl flow/common/vt_swap.tcl \
@@ -116,18 +116,17 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 	$(call part_timed,$(subst -threads 4,-threads 12,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/route.log flow/part/droute.tcl,route)
 
 # Buffer the nets whose routed wires put a pin over the slew target, and route them again
-# Extraction, repair, the ECO route of the changed nets (with the nets within 3 um of them
-# kept as regular nets) and the finish, each on 4 threads.
+# Extraction and repair on 4 threads; the detailed route of the changed nets on the whole
+# database on 10.
 $(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
-	rm -f $@ $(PART_BUILD)/repair_patched.* $(PART_BUILD)/repair_unrouted.txt $(PART_BUILD)/repair_eco_*
+	rm -f $@ $(PART_BUILD)/repair_patched.odb $(PART_BUILD)/repair_unrouted.txt
 	$(call part_timed,REPAIR_PHASE=extract $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_extract.log flow/part/repair.tcl,repair_extract)
 	$(call part_timed,REPAIR_PHASE=edit $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_edit.log flow/part/repair.tcl,repair_edit)
 	test -s $(PART_BUILD)/repair_unrouted.txt || { echo "repair: no count of nets to route"; exit 1; }
 	if [ "$$(cat $(PART_BUILD)/repair_unrouted.txt)" -gt 0 ]; then \
-	  flow/eco_route.sh $(PART_BUILD)/repair_patched.def \
-	    $(PART_BUILD)/repair_spliced.def $(PART_BUILD)/repair_eco 4 $(PART_LEF_FILES) \
-	  && REPAIR_PHASE=finish $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_finish.log flow/part/repair.tcl \
-	  || { rm -f $@; exit 1; }; \
+	  start=$$(date +%s); REPAIR_PHASE=route $(subst -threads 4,-threads 10,$(PART_OPENROAD)) \
+	    -log $(PART_BUILD)/logs/repair_route.log flow/part/repair.tcl || { rm -f $@; exit 1; }; \
+	  echo "repair_route: $$(( $$(date +%s) - start )) s" | tee $(PART_BUILD)/logs/repair_route.time; \
 	fi
 
 # Mend setup on the extracted wires by threshold swaps, which move no cell and change no wire

@@ -4,17 +4,18 @@
 #   extract  extracts the routed wires of routed.odb into repair_start.spef.
 #   edit     times the extraction, buffers the nets with a pin over the repair target,
 #            places the new cells in the gaps, removes the wires of the nets it changed and
-#            writes the patched DEF for flow/eco_route.sh and the patched database
-#            (eco_slew_edit in flow/eco.tcl). With no pin over the target it writes
-#            routed.odb again as repaired.odb.
-#   finish   puts the routed nets' wiring on the patched database and writes repaired.odb.
+#            writes the patched database (eco_slew_edit in flow/eco.tcl). With no pin over
+#            the target it writes routed.odb again as repaired.odb.
+#   route    routes the nets without wires in detail on the whole patched database, every
+#            other net keeping its wires unless a violation names it (eco_slew_route), and
+#            writes repaired.odb.
 #
 # The global-route stage repairs slew on its estimate, and sign-off reads the routed wires,
 # which on the partition put 17 pins up to 347 ps against the 320 ps limit (part-closure-9):
 # long nets of 21 and 26 loads whose wires, not their drivers, set the slew. A threshold swap
 # changes no wire and moved the worst pin by 4.5 ps, so the nets are split by buffers here.
-# flow/eco_route.sh routes the nets without wires with every other net held as special
-# wiring; sign-off's routing and DRC checks judge the result (part-closure-10).
+# The held-wiring ECO route of flow/eco_route.sh, tried first, left 46 corner-spacing misses
+# against the held nets in sign-off (part-closure-10).
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/../eco.tcl
@@ -22,10 +23,16 @@ set build_dir $::env(PART_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Put the routed wiring on the patched database
-if {$::env(REPAIR_PHASE) eq "finish"} {
-  eco_slew_finish $build_dir/repair
+# Route the changed nets on the whole database
+if {$::env(REPAIR_PHASE) eq "route"} {
+  lassign [eco_slew_route $build_dir/repair M2-M6 M4-M6 $report_dir/repair_drc.rpt $report_dir/repair_antennas.rpt] \
+    drc_count antenna_violations unrouted
+  global_connect
   check_supply
+  if {$drc_count > 0 || $antenna_violations > 0 || $unrouted > 0} {
+    write_db $build_dir/repaired_violations.odb
+    error "repair: $drc_count violations, $antenna_violations antenna violations and $unrouted nets without wires left"
+  }
   write_db $build_dir/repaired.odb
   exit
 }

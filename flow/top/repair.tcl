@@ -5,10 +5,11 @@
 #   extract  extracts the routed wires of 5_route.odb into 5_repair_start.spef.
 #   edit     times the extraction on the partitions' views, buffers the nets with a pin over
 #            the repair target, places the new cells in the gaps, removes the wires of the
-#            nets it changed and writes the patched DEF for flow/eco_route.sh and the
-#            patched database (eco_slew_edit in flow/eco.tcl). With no pin over the target
-#            it writes 5_route.odb again as 5_repaired.odb.
-#   finish   puts the routed nets' wiring on the patched database and writes 5_repaired.odb.
+#            nets it changed and writes the patched database (eco_slew_edit in
+#            flow/eco.tcl). With no pin over the target it writes 5_route.odb again as
+#            5_repaired.odb.
+#   route    routes the nets without wires in detail on the whole patched database and
+#            writes 5_repaired.odb.
 #
 # On the earlier RTL the routed top kept 29 pins over the 320 ps limit at SS after its
 # threshold swaps (top-closure-10), in the load router's word selection and the first result
@@ -22,10 +23,15 @@ file mkdir $reports
 source $script_dir/timing.tcl
 source $script_dir/../eco.tcl
 
-# Put the routed wiring on the patched database
-if {$::env(REPAIR_PHASE) eq "finish"} {
-  eco_slew_finish $build/5_repair
+# Route the changed nets on the whole database
+if {$::env(REPAIR_PHASE) eq "route"} {
+  lassign [eco_slew_route $build/5_repair M2-M7 M4-M7 $reports/repair_drc.rpt $reports/repair_antennas.rpt] \
+    drc_count antenna_violations unrouted
   connect_supplies
+  if {$drc_count > 0 || $antenna_violations > 0 || $unrouted > 0} {
+    write_db $build/5_repaired_violations.odb
+    error "repair: $drc_count violations, $antenna_violations antenna violations and $unrouted nets without wires left"
+  }
   write_db $build/5_repaired.odb
   exit
 }

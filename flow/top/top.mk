@@ -69,8 +69,7 @@ $(TOP_BUILD)/stamps/groute: $(TOP_BUILD)/4_cts.odb flow/top/groute.tcl flow/top/
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl flow/top/timing.tcl top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/repair: $(TOP_BUILD)/5_route.odb flow/top/repair.tcl flow/top/timing.tcl flow/top/libraries.tcl \
-    flow/eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/common/def_wires.py $(TOP_VIEWS)/attn_part_slow.lib \
-    $(TOP_VIEWS)/attn_part_fast.lib $(TOP_SDC) top-always
+    flow/eco.tcl $(TOP_VIEWS)/attn_part_slow.lib $(TOP_VIEWS)/attn_part_fast.lib $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/stamps/swap: $(TOP_BUILD)/5_repaired.odb flow/top/swap.tcl flow/top/timing.tcl flow/top/libraries.tcl \
     flow/eco.tcl flow/common/annotation.tcl flow/common/vt_swap.tcl top-always
@@ -139,18 +138,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call TOP_RUN,route,,12) flow/top/droute.tcl || { rm -f $@; exit 1; }
 
 # Buffer the nets whose routed wires put a pin over the slew target, and route them again
+# Extraction and repair on 4 threads, the detailed route of the changed nets on 10.
 top-repair: $(TOP_BUILD)/5_repaired.odb
-# The ECO route keeps the nets within 3 um of the changed nets as regular nets, as in the
-# partition's stage.
 $(TOP_BUILD)/5_repaired.odb: $(TOP_BUILD)/stamps/repair
-	rm -f $@ $(TOP_BUILD)/5_repair_patched.* $(TOP_BUILD)/5_repair_unrouted.txt $(TOP_BUILD)/5_repair_eco_*
+	rm -f $@ $(TOP_BUILD)/5_repair_patched.odb $(TOP_BUILD)/5_repair_unrouted.txt
 	$(call TOP_RUN,repair_extract,REPAIR_PHASE=extract) flow/top/repair.tcl
 	$(call TOP_RUN,repair_edit,REPAIR_PHASE=edit) flow/top/repair.tcl
 	test -s $(TOP_BUILD)/5_repair_unrouted.txt || { echo "repair: no count of nets to route"; exit 1; }
 	if [ "$$(cat $(TOP_BUILD)/5_repair_unrouted.txt)" -gt 0 ]; then \
-	  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 flow/eco_route.sh \
-	    $(TOP_BUILD)/5_repair_patched.def $(TOP_BUILD)/5_repair_spliced.def $(TOP_BUILD)/5_repair_eco 4 $(TOP_LEFS) \
-	  && { $(call TOP_RUN,repair_finish,REPAIR_PHASE=finish) flow/top/repair.tcl; } || { rm -f $@; exit 1; }; \
+	  { $(call TOP_RUN,repair_route,REPAIR_PHASE=route,10) flow/top/repair.tcl; } || { rm -f $@; exit 1; }; \
 	fi
 
 # Threshold swaps on the extraction of the routed top, which change no wire

@@ -184,8 +184,8 @@ Icarus Verilog, SymbiYosys, Python 3 with docutils, and the ASAP7 kit in `$PDK_R
 | `make signoff` | both levels of the base to GDS and a whole `signoff run` each, the project's own checks, then the ECO rounds of both levels and their sign-off runs (hours) |
 | `make handoff` | GDS, netlists, SPEF (one rule set serves every corner), both modes' SDC, and the LEF and Liberty at three corners of the partition and the engine, for both revisions (`build/handoff`, `build/handoff/eco`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make part-cts`, `part-groute`, `part-route`, `part-swap`, `part-final`, `part-gds` | partition clock tree, global routing with repair on its estimate, detailed route to the router's end on 12 threads, threshold swaps on the extraction, netlist, SPEF and SDC, GDS |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, threshold swaps on the extraction, netlist, SPEF, SDC and GDS |
+| `make part-cts`, `part-groute`, `part-route`, `part-repair`, `part-swap`, `part-final`, `part-gds` | partition clock tree, global routing with repair on its estimate, detailed route to the router's end on 12 threads, slew repair with buffers and an ECO route on the extraction, threshold swaps on the extraction, netlist, SPEF and SDC, GDS |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-repair`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, slew repair, threshold swaps on the extraction, netlist, SPEF, SDC and GDS |
 | `make part-eco`, `make top-eco`, `make signoff-eco` | timing ECO round 1 of each level at 0.943 ns from the signed-off base database (threshold swaps; `PART_ECO_EDITS=all` lets the partition's resizer and ECO route follow), and the revision's sign-off runs |
 | `make early` | constraints and taps before routing, on both levels |
 | `make bench` | sign-off of sources, bench, coverage and mutants for both levels |
