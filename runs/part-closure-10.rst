@@ -89,6 +89,32 @@ Nets rerouted            0                 30 (ECO route)
 Threshold swaps          299               297
 =======================  ================  ==================
 
+Sign-off of repair 2
+--------------------
+
+``signoff run signoff/attn_part.toml -j 4 --record`` (commit ``37eff87``, 2,694 s, beside the
+top's detailed route)::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row attn_part:electrical: remove the row
+   FAIL  routing      4 of 6 items passed
+         fail rules/Corner_Spacing/M2: 11 ... net12461 and net12647 at 93.594 192.411 um, net12573 and net18431 at 85.488 218.601 um and 8 more
+         fail rules/Corner_Spacing/M3: 35 ... clknet_leaf_198_clk and net18431 at 91.431 231.257 um and 32 more
+   FAIL  drc          3 of 5 items passed
+         fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+         fail rule/M3.S.6: 8 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL attn_part (not signed off): 24 passed; failed: routing, drc, electrical
+
+Slew passes at every corner and mode (worst 288.8 ps at SS, on a clock gate's ENA pin), so
+the pending row for it is removed. Setup is +5.3 ps at SS and hold +2.1 ps at FF; IR drop is
+0.287% on VDD and 0.321% on VSS. Every corner-spacing miss has one of the ECO-routed nets on
+one side (``net12647``, ``net18431``, ``u_slots/net18427`` and the others of the 30) and a held
+neighbour on the other: the held-wiring ECO route's known blind spot. The stage now routes the
+changed nets with the detailed router on the whole database (``eco_slew_route``, commit
+``e990576``), where every net is a regular net.
+
 What failed or went unchecked
 -----------------------------
 

@@ -49,18 +49,18 @@ attn_part,bench_tile_cycles,32768
 attn_part,bench_turn_column_row_cycles,2432
 attn_part,bench_turn_cycles,2386
 attn_part,bench_turn_row_column_cycles,2478
-attn_part,cell_area_um2,13049.1
+attn_part,cell_area_um2,13050.1
 attn_part,core_area_um2,30793.9
 attn_part,die_area_um2,31620.2
 attn_part,excepted_endpoints,0
 attn_part,exceptions,2
-attn_part,hold_slack_ns,0.002071
+attn_part,hold_slack_ns,0.002138
 attn_part,period_ns,0.98
-attn_part,power_mw,66.8258
-attn_part,setup_slack_ns,0.007416
+attn_part,power_mw,66.8243
+attn_part,setup_slack_ns,0.005309
 attn_part,synth_cells,83645
 attn_part,timed_endpoints,43448
-attn_part,wire_length_um,741771
+attn_part,wire_length_um,741814
 attn_part_eco,bench_drain_wait_cycles,173
 attn_part_eco,bench_power_from_ns,34833.8
 attn_part_eco,bench_power_to_ns,66991.5
