@@ -89,6 +89,17 @@ Nets rerouted            0                 30 (ECO route)
 Threshold swaps          299               297
 =======================  ================  ==================
 
+The project's own checks on repair 2 (``final.odb`` and ``final.v``)::
+
+   FAIL  utilization            60.96% (target 53%, allowed 52% to 56%)
+   PASS  scan_chains            5 chains of 1956 1956 1956 1956 1956 flops
+   PASS  slvt_share             20.4% SLVT of 95620 cells (LVT 26532, RVT 49556, SLVT 19532, other 0; at most 32%)
+   PASS  skew_clk_slow            9784 pins, arrival 267.3 to 370.7 ps, skew 62.1 ps (late 62.1, early 57.5), at most 98 ps
+   PASS  skew_clk_fast            9784 pins, arrival 163.5 to 231.3 ps, skew 41.6 ps (late 41.6, early 39.1), at most 98 ps
+   SCAN PASS                      (make scan-shift-part, five chains)
+
+Every other item of ``make check-part`` passed; the utilization is the open item of droute 6.
+
 Sign-off of repair 2
 --------------------
 
@@ -114,6 +125,27 @@ one side (``net12647``, ``net18431``, ``u_slots/net18427`` and the others of the
 neighbour on the other: the held-wiring ECO route's known blind spot. The stage now routes the
 changed nets with the detailed router on the whole database (``eco_slew_route``, commit
 ``e990576``), where every net is a regular net.
+
+Repair 3: the detailed route on the whole database
+--------------------------------------------------
+
+``make part-gds`` from ``routed.odb`` at commit ``e990576`` (10 threads for the route phase,
+alone on the machine after the top's route had ended): the edit phase (185 s) gave the same
+10 nets to route as repair 2, and pin access and the global route of those nets took about
+3 minutes. The router's first iteration kept every other net's wires and took 42.5 minutes at
+a peak of 34.4 GB::
+
+   [INFO DRT-0199]   Number of violations = 5335.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing     1686   3311      0     50      0      5      0      2      0      0
+   Short                0     45      3     66      0      8      1     11      2      3
+   eolKeepOut           0     21      0     42      0     18      0      6      0      0
+
+The count rose in two batches of workers (1,994 at 30%, 3,353 at 60%), as the second trial's
+did at the same points, and is nearly all M1 and M2 spacing: far more than the 10 new nets can
+make, so the router also reads the kept wires of the region against each other or against the
+cells' pins differently from the route that drew them. Which shapes they are was not read.
+The route went on into its next iterations.
 
 What failed or went unchecked
 -----------------------------

@@ -118,8 +118,46 @@ The worst path is again inside the output gate (``lookup_outputs[40]`` to
 the mean register arrival is 888.7 ps at SS and 544.5 ps at FF against 854.7
 and 544.4 ps at the partitions' registers. It was not routed in detail.
 
+Detailed route of groute 29 (droute 9)
+--------------------------------------
+
+``make top-route`` (commit ``6194442``, 12 threads, partly beside the partition's repair stage
+and sign-off) routed groute 29 to 0 violations after nine iterations in 4 h 1 min (14,479 s)
+at a peak of 20.4 GB, with no antenna violation::
+
+   iteration  violations  time       memory
+   0          25,299      42.6 min   18.4 GB
+   1           5,614      60.3 min   19.7 GB
+   2           4,306      45.5 min   19.7 GB
+   3             297      28.2 min   19.7 GB
+   4              52       7.8 min   19.7 GB
+   5              32      16.7 min   19.7 GB
+   6              29      16.4 min   19.7 GB
+   7               1      17.9 min   20.0 GB
+   8               0       2.1 min   20.0 GB
+
+The partition was then repaired for slew (``part-closure-10.rst``); the views of its repair 2
+keep the abstract byte for byte (``attn_part.lef``) and change the Liberty timing. The top's
+own repair stage was tried on droute 9 with those views, in a scratch folder (its extraction
+and edit phases, commit ``e990576``)::
+
+   repair start slow: setup wns -32.8 ps, tns -661.4 ps, hold wns -2.6 ps, tns -8.8 ps
+   repair start fast: setup wns 178.4 ps, tns 0.0 ps, hold wns -33.2 ps, tns -6520.7 ps
+   repair: 654 pins over 290 ps on the extraction
+   [INFO RSZ-0038] Inserted 457 buffers in 256 nets.
+   eco: 72 cells found no room, decaps cleared wider
+   Error: repair.tcl, 69 eco: no room for 72 cells: wire19042 wire19040 ...
+
+The resizer's buffers (457, and more from the split) found no legal place for 72 of them even
+with the decaps cleared 30 um around, so the stage stopped and nothing was written. The worst
+hold paths at FF are output ports (``res_data[213]`` at -33.2 ps, 342 endpoints failing), whose
+budgets count from the mean register arrival that the SDC takes when it is read; the stage and
+the swap stage read the SDC before the extraction, so these figures may not be sign-off's.
+
 What failed or went unchecked
 -----------------------------
 
-This top is not routed in detail, and its views are not the routed partition's.
-Flat timing ran only as the development run above (ideal clocks, no parasitics).
+The top is routed on views of droute 6, not of the repaired partition, and its repair, swap
+and final stages have not run on droute 9; it has no sign-off. The slew on the extraction
+(654 pins over 290 ps) needs more room than the repair's placement finds. Flat timing ran only
+as the development run above (ideal clocks, no parasitics).
