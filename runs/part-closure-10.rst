@@ -145,7 +145,9 @@ The count rose in two batches of workers (1,994 at 30%, 3,353 at 60%), as the se
 did at the same points, and is nearly all M1 and M2 spacing: far more than the 10 new nets can
 make, so the router also reads the kept wires of the region against each other or against the
 cells' pins differently from the route that drew them. Which shapes they are was not read.
-The route went on into its next iterations.
+The second iteration reached 30% at 5,267 violations after 10.8 minutes; then a CI dry run
+started beside it, and the kernel stopped the route for memory at 35.7 GB. Nothing was
+written.
 
 What failed or went unchecked
 -----------------------------

@@ -43,8 +43,8 @@ their build machine. Since then the RTL has changed:
   DRC on 46 corner-spacing misses between the rerouted nets and their held neighbours
   (SIGNOFF FAIL, 24 checks passing). The stage now routes the changed nets with the detailed
   router on the whole database (commit `e990576`); that run (repair 3) read 5,335 violations,
-  nearly all M1 and M2 spacing, after its first iteration, and had not ended when this README
-  was written (`runs/part-closure-10.rst`). The partition's ECO revision has not run on the
+  nearly all M1 and M2 spacing, after its first iteration, and was stopped by the kernel for
+  memory in its second (`runs/part-closure-10.rst`). The partition's ECO revision has not run on the
   rebuild.
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. On views of the routed droute 6, groute 29 (-28.5 ps at SS on its
@@ -143,7 +143,7 @@ Every open item that a check reports stands in `signoff/pending` with its figure
 - Layout of the current RTL. The partition's slew repair 2 fails sign-off only on the 46
   corner-spacing misses that the held-wiring ECO route left (routing and DRC); the stage's
   detailed route on the whole database (repair 3) had 5,335 violations after its first
-  iteration and was still running (`runs/part-closure-10.rst`). The partition's ECO revision has
+  iteration and was stopped for memory in its second (`runs/part-closure-10.rst`). The partition's ECO revision has
   not run on the rebuild. The top is routed (droute 9) on views of droute 6; its repair, swap,
   final and sign-off have not run, and both levels need sign-off in both revisions, with the
   top's hand-off views following from them.
