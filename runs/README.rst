@@ -96,14 +96,14 @@ place 6            attn_engine  placement         +0.3      0         not run   
 groute 28          attn_engine  global route      -8.4      -24.7     -2.4       0           not run  n/a         top-closure-11.rst
 droute 6           attn_part    final stage       +7.4      0         +2.1       0           0        n/a         part-closure-9.rst
 groute 29          attn_engine  global route      -28.5     -130.1    +0.6       0           not run  n/a         top-closure-11.rst
-droute 9           attn_engine  detailed route    -32.8     -661.4    -33.2      0           0        n/a         top-closure-11.rst
+droute 9           attn_engine  detailed route    -15.4     n/a       -9.9       0           0        n/a         top-closure-11.rst
 slew repair 1      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
 slew repair 2      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
-Droute 9 gives the top's repair stage's reading of its extraction on the views of the
-partition's slew repair 2, with hold at FF (see its record for the SDC caveat); its DRC count
-is the router's. Slew repair 1 and 2 give the final stage's timing after the repair stage, the ECO route
+Droute 9 gives a probe session's timing of its extraction on the views of the partition's
+slew repair 2, with the SDC read after the extraction and hold at FF; its DRC count is the
+router's. Slew repair 1 and 2 give the final stage's timing after the repair stage, the ECO route
 and the swaps on droute 6, with hold at FF; their DRC count is the ECO route's.
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,

@@ -151,8 +151,16 @@ and edit phases, commit ``e990576``)::
 The resizer's buffers (457, and more from the split) found no legal place for 72 of them even
 with the decaps cleared 30 um around, so the stage stopped and nothing was written. The worst
 hold paths at FF are output ports (``res_data[213]`` at -33.2 ps, 342 endpoints failing), whose
-budgets count from the mean register arrival that the SDC takes when it is read; the stage and
-the swap stage read the SDC before the extraction, so these figures may not be sign-off's.
+budgets count from the mean register arrival that the SDC takes when it is read, and the stage
+and the swap stage read the SDC before the extraction. Read again after the extraction (a
+probe session on the same database, views and SPEF), the same database gives::
+
+   probe: setup -15.36093480779047 hold fast -9.883649493916108 hold slow 8.554212927766548
+
+with 94 endpoints failing hold at FF, the worst into the pair-bias bank's SRAM data inputs
+(``u_bias/u_mem/wd_in[2]``, -9.9 ps), and setup worst inside the output gate
+(``input_outputs[26]``, -15.4 ps). Both stages now read the SDC again after the extraction,
+as the ECO rounds do.
 
 What failed or went unchecked
 -----------------------------

@@ -59,6 +59,9 @@ proc read_extraction {} {
 }
 estimate_parasitics -placement
 read_extraction
+
+# Read the constraints again on the extracted clock tree, as the swap stage does
+read_sdc $::env(TOP_SDC)
 eco_report_slack "repair start" $top_corners
 report_check_types -max_slew -max_capacitance -violators > $reports/repair_start_electrical.rpt
 

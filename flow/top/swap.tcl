@@ -38,6 +38,12 @@ set reannotate {
   }
 }
 uplevel #0 $reannotate
+
+# Read the constraints again on the extracted clock tree
+# The port delays count from the mean clock arrival at the registers, which the SDC takes
+# when it is read. Read before the extraction, it put hold at FF on droute 9 at -33.2 ps on
+# output ports, against -9.9 ps read after it (top-closure-11).
+read_sdc $::env(TOP_SDC)
 eco_report_slack "swap start" $top_corners
 report_check_types -max_slew -max_capacitance -violators > $reports/swap_start_electrical.rpt
 

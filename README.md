@@ -51,8 +51,9 @@ their build machine. Since then the RTL has changed:
   estimate) routes to 0 violations after nine iterations in 4 h 1 min (droute 9, commit
   `6194442`). Its repair, swap and final stages have not run, and it has no sign-off: the
   repair stage's first try on droute 9, with the views of the repaired partition, found 654 pins
-  over 290 ps on the extraction and no legal place for 72 of its 457 buffers
-  (`runs/top-closure-11.rst`).
+  over 290 ps on the extraction and no legal place for 72 of its 457 buffers. On that
+  extraction, with the SDC read after it (which the repair and swap stages now do), setup is
+  -15.4 ps at SS and hold -9.9 ps at FF (`runs/top-closure-11.rst`).
 
 The figures of the earlier RTL:
 
