@@ -111,10 +111,10 @@ typical-only fakeram views, so those paths are estimates.
 | DRC and LVS clean | partition: LVS passes, routing and DRC fail on 46 and 10 corner-spacing misses after the repair's ECO route (slew repair 2); earlier RTL: both levels pass | both levels pass (earlier RTL) | sign-off `drc`, `lvs`, `routing` (part-closure-10) |
 | Slew, capacitance and fanout | partition passes after the slew repair (worst 288.8 ps at SS; droute 6 had 17 pins over); top 29 pins (up to 339.5 ps, droute 8) | partition passes; top the same 29 pins | sign-off `electrical` |
 | Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
-| Bench on RTL | every run passes at each level | same RTL | CI dry run at `2b9a9c3` |
-| Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry run at `2b9a9c3` (`tb/README.rst`) |
-| Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry run at `2b9a9c3` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry run at `2b9a9c3` |
+| Bench on RTL | every run passes at each level | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
+| Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry runs at `2b9a9c3` and `8ec0391` (`tb/README.rst`) |
+| Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
 | Scan shift through every chain | partition 5 of 5 chains (slew repair 2, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-10, part-closure-9, part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
 | Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
