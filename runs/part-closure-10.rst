@@ -149,6 +149,22 @@ The second iteration reached 30% at 5,267 violations after 10.8 minutes; then a 
 started beside it, and the kernel stopped the route for memory at 35.7 GB. Nothing was
 written.
 
+A probe session outside the repository then ran the same route on the same patched database
+alone, on 12 threads, to the end of the first iteration (``-droute_end_iter 0``), and wrote
+the router's violations: 5,298, of which 4,252 name VDD or VSS against a signal net (metal
+spacing on M1 and M2, for example ``VSS`` and ``clknet_0_u_buffers/g_query[2].query_clock`` at
+(26.15, 98.79) um on M1), spread from x 21 to 117 um and y 63 to 261 um, far beyond the
+repaired region. About 300 name one of the repair's nets. So the router, reading the routed
+wires back from the database, finds them too close to the supply shapes where the route that
+drew them found nothing; the 10 new nets are a small part of the count. The same probe on
+``routed.odb`` itself, with no repair and no net to route, read 1,907 violations at 30% of its
+first iteration (1,986 on the patched database at the same point) and was stopped there. So
+the whole-database route reads droute 6's own wires as violating, against the supply shapes,
+where the route that drew them ended at 0 and sign-off's routing check passes; a repair routed
+this way starts by rerouting thousands of nets that sign-off does not fault. Why the reading
+differs (what the router holds in its own session that the database does not give back) was
+not found.
+
 What failed or went unchecked
 -----------------------------
 

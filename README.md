@@ -44,7 +44,10 @@ their build machine. Since then the RTL has changed:
   (SIGNOFF FAIL, 24 checks passing). The stage now routes the changed nets with the detailed
   router on the whole database (commit `e990576`); that run (repair 3) read 5,335 violations,
   nearly all M1 and M2 spacing, after its first iteration, and was stopped by the kernel for
-  memory in its second (`runs/part-closure-10.rst`). The partition's ECO revision has not run on the
+  memory in its second. Probes show that this route reads droute 6's own wires as too close to
+  the supply shapes (4,252 of 5,298 violations name VDD or VSS; 1,907 at 30% of the first
+  iteration on `routed.odb` with no repair), so the stage's route stays open
+  (`runs/part-closure-10.rst`). The partition's ECO revision has not run on the
   rebuild.
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. On views of the routed droute 6, groute 29 (-28.5 ps at SS on its
