@@ -725,15 +725,36 @@ proc eco_split_slow_loads {block buffer_cell} {
 # stays a regular net, so the router checks corner spacing between the new wires and the old,
 # which it does not against the special wiring of flow/eco_route.sh (46 corner-spacing misses
 # in sign-off after that route, part-closure-10). The rows are filled again as the route stage
-# fills them. Returns {violations antenna_violations unrouted_nets}.
+# fills them.
+#
+# The clock nets' non-default rule (double spacing) is taken off for the route and put back
+# after it. Read back from the database, the wires of a net under that rule are all checked at
+# its spacing, the vias down to the cells' pins on M1 and M2 too, which the route that drew them
+# left at the default spacing to the rails: on the patched partition the first iteration read
+# 5,298 violations, 4,233 of them between a clock net and VDD or VSS on M1 or M2, where the
+# route that drew those wires had ended at 0 (part-closure-10). Without the rule the router
+# checks the clock wires at the default spacing, as sign-off does. Returns
+# {violations antenna_violations unrouted_nets}.
 proc eco_slew_route {prefix signal_layers clock_layers drc_report antenna_report} {
   read_db ${prefix}_patched.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   eco_remove_fillers $block
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "repair: non-default rule taken off [expr {[llength $ruled] / 2}] nets for the route"
   global_route -verbose
   detailed_route -output_drc $drc_report -verbose 1
   set drc_count [detailed_route_num_drvs]
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
   set antenna_violations [check_antennas -report_file $antenna_report]
   set unrouted 0
   foreach net [$block getNets] {
