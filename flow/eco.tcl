@@ -394,9 +394,10 @@ proc eco_clear_decaps {block names x_um y_um} {
 # Every other instance stays where it is. Each free cell goes to the free, site-aligned place
 # nearest to where the repair left it, in its own row or the nearest rows with room, in the
 # row's orientation. Where a cell finds no room within 12 rows, the decaps around it are
-# cleared in a wider window and it is placed again. This replaces detailed_placement here:
-# after detailed_placement on the repaired partition (OpenROAD 26Q2) the instance name table
-# held a cycle, and the next instance created, a filler, never returned from the name check.
+# cleared in a wider window and it is placed again, and at last within 200 rows. This
+# replaces detailed_placement here: after detailed_placement on the repaired partition
+# (OpenROAD 26Q2) the instance name table held a cycle, and the next instance created, a
+# filler, never returned from the name check.
 proc eco_legalize {block changes} {
   set free {}
   foreach kind {added resized} {
@@ -413,11 +414,19 @@ proc eco_legalize {block changes} {
     }
     puts "eco: [llength $names] cells found no room, decaps cleared wider"
   }
+  set names [eco_place_cells $block $names 200]
+  if {![llength $names]} {
+    return
+  }
   error "eco: no room for [llength $names] cells: [lrange $names 0 9]"
 }
 
 # Place the named cells at the nearest free sites; return those that found none
-proc eco_place_cells {block names} {
+# The search takes the rows within reach_rows of where the cell stands. A buffer that the
+# resizer puts on a wire over a partition stands where the rows are cut: on droute 9 of the
+# top, 72 of the new buffers stood up to 8 um inside a partition's top edge, out of reach of 12
+# rows (3.2 um), so the last round of eco_legalize reaches 200 rows (54 um).
+proc eco_place_cells {block names {reach_rows 12}} {
   set row_height 0
   set rows {}
   foreach row [$block getRows] {
@@ -463,7 +472,7 @@ proc eco_place_cells {block names} {
     set want_row [expr {$row_y0 + round(double($want_y - $row_y0) / $row_height) * $row_height}]
     set best {}
     set best_cost 0
-    for {set step 0} {$step <= 24} {incr step} {
+    for {set step 0} {$step <= 2 * $reach_rows} {incr step} {
       set offset [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1) * $row_height}]
       set y [expr {$want_row + $offset}]
       if {![dict exists $rows $y]} {
