@@ -758,8 +758,47 @@ proc eco_slew_route {prefix signal_layers clock_layers drc_report antenna_report
     }
   }
   puts "repair: non-default rule taken off [expr {[llength $ruled] / 2}] nets for the route"
+
+  # Route again the nets whose pins found no access point in an earlier attempt
+  # The router stops with DRT-1231 when it rips up a kept net near a violation and finds no
+  # access point on one of its pins inside the worker (on the top's repair, a scan flop's SI
+  # pin in the result FIFO, in the third iteration). Such a net loses its wires here and is
+  # routed from the start, and the caller runs the phase again.
+  set access_file ${prefix}_no_access.txt
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "repair: $access_file names $name, which the database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "repair: wires of [llength $names] nets removed, whose pins found no access point before"
+  }
   global_route -verbose
-  detailed_route -output_drc $drc_report -verbose 1
+  utl::teeStringBegin
+  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    set text [utl::teeStringEnd]
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "repair: the router names $pin_name without access point, which the database does not hold"
+    }
+    set stream [open $access_file a]
+    puts $stream [[$iterm getNet] getName]
+    close $stream
+    set retry "repair: retry, no access point on $pin_name (net [[$iterm getNet] getName])"
+    puts $retry
+    error $retry
+  }
+  utl::teeStringEnd
   set drc_count [detailed_route_num_drvs]
   foreach {net rule} $ruled {
     $net setNonDefaultRule $rule

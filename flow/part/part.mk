@@ -117,15 +117,21 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/route
 
 # Buffer the nets whose routed wires put a pin over the slew target, and route them again
 # Extraction and repair on 4 threads; the detailed route of the changed nets on the whole
-# database on 10.
+# database on 10. A route that stops on a pin without access point is run again, up to four
+# times in all, with the nets named so far routed from the start (eco_slew_route).
 $(PART_BUILD)/repaired.odb: $(PART_BUILD)/stamps/repair
-	rm -f $@ $(PART_BUILD)/repair_patched.odb $(PART_BUILD)/repair_unrouted.txt
+	rm -f $@ $(PART_BUILD)/repair_patched.odb $(PART_BUILD)/repair_unrouted.txt $(PART_BUILD)/repair_no_access.txt
 	$(call part_timed,REPAIR_PHASE=extract $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_extract.log flow/part/repair.tcl,repair_extract)
 	$(call part_timed,REPAIR_PHASE=edit $(PART_CORNERS_ENV) $(PART_OPENROAD) -log $(PART_BUILD)/logs/repair_edit.log flow/part/repair.tcl,repair_edit)
 	test -s $(PART_BUILD)/repair_unrouted.txt || { echo "repair: no count of nets to route"; exit 1; }
 	if [ "$$(cat $(PART_BUILD)/repair_unrouted.txt)" -gt 0 ]; then \
-	  start=$$(date +%s); REPAIR_PHASE=route $(subst -threads 4,-threads 10,$(PART_OPENROAD)) \
-	    -log $(PART_BUILD)/logs/repair_route.log flow/part/repair.tcl || { rm -f $@; exit 1; }; \
+	  start=$$(date +%s); \
+	  for attempt in 1 2 3 4; do \
+	    REPAIR_PHASE=route $(subst -threads 4,-threads 10,$(PART_OPENROAD)) \
+	      -log $(PART_BUILD)/logs/repair_route.log flow/part/repair.tcl && break; \
+	    grep -q "repair: retry" $(PART_BUILD)/logs/repair_route.log && [ $$attempt -lt 4 ] || { rm -f $@; exit 1; }; \
+	    cp $(PART_BUILD)/logs/repair_route.log $(PART_BUILD)/logs/repair_route_attempt$$attempt.log; \
+	  done; \
 	  echo "repair_route: $$(( $$(date +%s) - start )) s" | tee $(PART_BUILD)/logs/repair_route.time; \
 	fi
 

@@ -138,15 +138,20 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(call TOP_RUN,route,,12) flow/top/droute.tcl || { rm -f $@; exit 1; }
 
 # Buffer the nets whose routed wires put a pin over the slew target, and route them again
-# Extraction and repair on 4 threads, the detailed route of the changed nets on 10.
+# Extraction and repair on 4 threads, the detailed route of the changed nets on 10. A route that
+# stops on a pin without access point is run again, up to four times in all, with the nets
+# named so far routed from the start (eco_slew_route in flow/eco.tcl).
 top-repair: $(TOP_BUILD)/5_repaired.odb
 $(TOP_BUILD)/5_repaired.odb: $(TOP_BUILD)/stamps/repair
-	rm -f $@ $(TOP_BUILD)/5_repair_patched.odb $(TOP_BUILD)/5_repair_unrouted.txt
+	rm -f $@ $(TOP_BUILD)/5_repair_patched.odb $(TOP_BUILD)/5_repair_unrouted.txt $(TOP_BUILD)/5_repair_no_access.txt
 	$(call TOP_RUN,repair_extract,REPAIR_PHASE=extract) flow/top/repair.tcl
 	$(call TOP_RUN,repair_edit,REPAIR_PHASE=edit) flow/top/repair.tcl
 	test -s $(TOP_BUILD)/5_repair_unrouted.txt || { echo "repair: no count of nets to route"; exit 1; }
 	if [ "$$(cat $(TOP_BUILD)/5_repair_unrouted.txt)" -gt 0 ]; then \
-	  { $(call TOP_RUN,repair_route,REPAIR_PHASE=route,10) flow/top/repair.tcl; } || { rm -f $@; exit 1; }; \
+	  for attempt in 1 2 3 4; do \
+	    { $(call TOP_RUN,repair_route$$attempt,REPAIR_PHASE=route,10) flow/top/repair.tcl; } && break; \
+	    grep -q "repair: retry" $(TOP_BUILD)/logs/repair_route$$attempt.log && [ $$attempt -lt 4 ] || { rm -f $@; exit 1; }; \
+	  done; \
 	fi
 
 # Threshold swaps on the extraction of the routed top, which change no wire
