@@ -54,13 +54,13 @@ attn_part,core_area_um2,30793.9
 attn_part,die_area_um2,31620.2
 attn_part,excepted_endpoints,0
 attn_part,exceptions,2
-attn_part,hold_slack_ns,0.002138
+attn_part,hold_slack_ns,0.002041
 attn_part,period_ns,0.98
-attn_part,power_mw,66.8243
-attn_part,setup_slack_ns,0.005309
+attn_part,power_mw,66.8241
+attn_part,setup_slack_ns,0.007658
 attn_part,synth_cells,83645
 attn_part,timed_endpoints,43448
-attn_part,wire_length_um,741814
+attn_part,wire_length_um,741756
 attn_part_eco,bench_drain_wait_cycles,173
 attn_part_eco,bench_power_from_ns,34833.8
 attn_part_eco,bench_power_to_ns,66991.5
