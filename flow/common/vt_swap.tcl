@@ -127,9 +127,15 @@ proc vt_swap_capture {block corner hold_margin slvt_cap reannotate stage} {
   lassign [eco_slvt_share $block] slvt cells
   set slvt_limit [expr {int($slvt_cap * $cells)}]
   set swaps {}
+  # The endpoints' cells are listed before any swap: a swap invalidates the timer's paths, and
+  # reading the next path after one crashed in sta::Path::vertex (partition ECO round on
+  # repair 4, part-closure-11).
+  set cells {}
   foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 \
       -endpoint_path_count 1 -slack_max 0] {
-    set cell [[$path_end pin] instance]
+    lappend cells [[$path_end pin] instance]
+  }
+  foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem vt]} {
       continue
