@@ -606,7 +606,12 @@ proc eco_slvt_share {block} {
 # PREFIX_patched.odb with the rows filled, for eco_slew_route. connect (a Tcl
 # script) puts new cells on the supplies. With no pin over the target it writes the count 0
 # and nothing else, and the caller keeps its database. Returns the count.
-proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect} {
+#
+# With use_resizer 0 the resizer is left out and only eco_split_slow_loads buffers, in up to
+# three rounds: at the top the resizer's wire buffers stand on each net's Steiner tree, many of
+# them over the partitions, and moved 18 to 59 um to the rows on average, which left 234 pins
+# over 300 ps (up to 2,109 ps) after the route (top-closure-12).
+proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect {use_resizer 1}} {
   set_max_transition $target_ps [current_design]
   set over [sta::max_slew_violation_count]
   puts "repair: $over pins over $target_ps ps on the extraction"
@@ -630,14 +635,22 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
   # With every net routed, the resizer's edits go through the global router's incremental
   # callback, which crashes in a session that never ran global_route (runs/eco.rst, trial 3).
   # With the check answering no, the resizer estimates the nets it edits from placement.
-  rename ::design_is_routed ::eco_design_is_routed
-  proc ::design_is_routed {args} {
-    return 0
+  if {$use_resizer} {
+    rename ::design_is_routed ::eco_design_is_routed
+    proc ::design_is_routed {args} {
+      return 0
+    }
+    repair_design -verbose
+    rename ::design_is_routed {}
+    rename ::eco_design_is_routed ::design_is_routed
+    eco_split_slow_loads $block BUFx6f_ASAP7_75t_L
+  } else {
+    for {set round 1} {$round <= 3} {incr round} {
+      if {[eco_split_slow_loads $block BUFx6f_ASAP7_75t_L] == 0} {
+        break
+      }
+    }
   }
-  repair_design -verbose
-  rename ::design_is_routed {}
-  rename ::eco_design_is_routed ::design_is_routed
-  eco_split_slow_loads $block BUFx6f_ASAP7_75t_L
   eco_report_slack "repair buffered" $corners
   report_check_types -max_slew -max_capacitance -violators > $report_dir/repair_buffered_electrical.rpt
 

@@ -66,7 +66,9 @@ eco_report_slack "repair start" $top_corners
 report_check_types -max_slew -max_capacitance -violators > $reports/repair_start_electrical.rpt
 
 # Repair to 290 ps, 30 ps under the Liberty limit of 320 ps, as in the partition
-if {[eco_slew_edit $block 290 read_extraction $top_corners $reports $build/5_repair connect_supplies] == 0} {
+# The loads over the target go to buffers at their centres, which stand among the loads in the
+# strip; the resizer's wire buffers are left out (eco_slew_edit).
+if {[eco_slew_edit $block 290 read_extraction $top_corners $reports $build/5_repair connect_supplies 0] == 0} {
   puts "repair: nothing to repair, 5_route.odb written again as 5_repaired.odb"
   write_db $build/5_repaired.odb
 }

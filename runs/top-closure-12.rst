@@ -1,0 +1,65 @@
+Top slew repair, swaps and final stage on droute 9
+==================================================
+
+Droute 9 (``top-closure-11.rst``) is the top routed on views of the partition's droute 6.
+The partition's repair 4 (``part-closure-11.rst``) keeps the abstract byte for byte and
+changes the Liberty timing, so the views were written again from its ``final.odb`` and
+``final.spef`` (``make top-views``, one corner a session), and the top's repair, swap and final
+stages ran on droute 9 with them. The top's layout up to droute 9 was not redone on the new
+views: make was told to take ``1_synth.v`` to ``5_route.odb`` as they are (``-o``).
+
+Repair
+------
+
+``make top-final`` at commit ``e0f4a8a`` (extraction and edit on 4 threads, the route on 10,
+beside the partition's sign-off run). The edit phase::
+
+   repair start slow: setup wns -15.4 ps, tns -63.4 ps, hold wns 8.3 ps, tns 0.0 ps
+   repair start fast: setup wns 248.2 ps, tns 0.0 ps, hold wns -9.9 ps, tns -297.0 ps
+   repair: 654 pins over 290 ps on the extraction
+   [INFO RSZ-0038] Inserted 457 buffers in 256 nets.
+   repair: 6 buffers split loads that repair_design left over the limit
+   eco: 95 cells legalized, mean displacement 37.36 um
+   eco: 254 cells legalized, mean displacement 18.13 um
+   eco: 43 cells legalized, mean displacement 59.31 um
+   eco: 72 cells legalized, mean displacement 38.67 um
+   repair placed: 463 added, 0 removed, 1 resized, 0 swapped, 0 moved, 393 rewired
+   repair: 720 nets to route
+
+Of the 654 pins over 290 ps, 59 are over the 320 ps limit, up to 388.7 ps, nearly all on the
+select nets of the second result FIFO (``g_result[1].u_fifo``). The resizer puts wire
+buffers along each net's Steiner tree, and 72 of them stood up to 8 um inside a partition's
+north edge, where the rows are cut: the legalization searched 12 rows (3.2 um) around a cell,
+so the first try stopped. Its last round now reaches 200 rows (commit ``e0f4a8a``). The cells
+moved 18 to 59 um on average in each round, since the strip is full where the repair puts
+them, and 9,889 decaps were cleared around them; the rows were filled again with fillers.
+
+The route of the 720 nets on the whole database (``eco_slew_route``, with the clock nets'
+rule taken off as in the partition) reached 353 violations after its second iteration and
+stopped in its third with::
+
+   [ERROR DRT-1231] Pin g_result\[0\].u_fifo/g_entry\[1\].high\[67\]$_DFF_P_/SI does not have access point
+
+a scan flop's SI pin on ``net15045``, which the repair had not changed. The router stops this
+way when it rips up a kept net near a violation and finds none of the pin's access points
+inside the worker. The route phase now writes such a net to ``5_repair_no_access.txt`` and
+fails with a retry message, and the stage runs the phase again (up to four times), with those
+nets' wires removed so that they are routed from the start (commit ``c9076c6``). Here the
+second attempt was run by hand with the same command and ``net15045`` in that file, since the
+first attempt had already named it, and the stage went on from its database
+(``-o build/top/5_repaired.odb``)::
+
+   repair: non-default rule taken off 2234 nets for the route
+   repair: wires of 1 nets removed, whose pins found no access point before
+   repair: 0 violations after detailed routing, 0 antenna violations, 0 nets without wires
+
+   iteration  violations  time
+   0          13,098      13.1 min
+   1             360      12.6 min
+   2             164       1.9 min
+   3               2       1.0 min
+   4 to 39         2       0.0 to 0.1 min each
+   40, 41          1
+   42              0       0.1 min
+
+The phase took 2,100 s at a peak of 18.2 GB; the first attempt 1,477 s to its stop.
