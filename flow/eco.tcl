@@ -608,9 +608,11 @@ proc eco_slvt_share {block} {
 # and nothing else, and the caller keeps its database. Returns the count.
 #
 # With use_resizer 0 the resizer is left out and only eco_split_slow_loads buffers, in up to
-# three rounds: at the top the resizer's wire buffers stand on each net's Steiner tree, many of
-# them over the partitions, and moved 18 to 59 um to the rows on average, which left 234 pins
-# over 300 ps (up to 2,109 ps) after the route (top-closure-12).
+# three rounds, the nets with two or more loads over the target: at the top the resizer's wire
+# buffers stand on each net's Steiner tree, many of them over the partitions, and moved 18 to
+# 59 um to the rows on average, which left 157 pins over 320 ps (up to 2,109 ps) after the
+# route and swaps (top-closure-12). A single load gains nothing from a buffer at its own place,
+# so such nets are left to the swap stage's driver swaps.
 proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect {use_resizer 1}} {
   set_max_transition $target_ps [current_design]
   set over [sta::max_slew_violation_count]
@@ -646,7 +648,7 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
     eco_split_slow_loads $block BUFx6f_ASAP7_75t_L
   } else {
     for {set round 1} {$round <= 3} {incr round} {
-      if {[eco_split_slow_loads $block BUFx6f_ASAP7_75t_L] == 0} {
+      if {[eco_split_slow_loads $block BUFx6f_ASAP7_75t_L 2] == 0} {
         break
       }
     }
@@ -694,8 +696,9 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
 # load pins still over the limit on each net go to a new buffer at their centre, which the
 # caller legalizes. The report spells names as the timer does, so the pins are found through
 # the timer. With both corners read the cell name matches a cell of each corner's library,
-# and the first stands for it. Returns the number of buffers.
-proc eco_split_slow_loads {block buffer_cell} {
+# and the first stands for it. A net with fewer than min_loads such pins is left as it is.
+# Returns the number of buffers.
+proc eco_split_slow_loads {block buffer_cell {min_loads 1}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -721,10 +724,22 @@ proc eco_split_slow_loads {block buffer_cell} {
   set added 0
   set dbu [$block getDbUnitsPerMicron]
   dict for {name pins} $nets {
+    if {[llength $pins] < $min_loads} {
+      continue
+    }
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      # A load on a partition or a macro stands where its pin is, not at the block's centre
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} {
+          error "repair: no pin [get_full_name $pin] on [$inst getName] in the database"
+        }
+        set box [$iterm getBBox]
+      }
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
