@@ -104,3 +104,58 @@ top's repair stage)::
 Every check passes on the design: the two failures are the pending rows of repair 2's
 corner-spacing misses, which nothing meets any more. Setup is +7.7 ps at SS and hold +2.0 ps
 at FF (+13.6 ps at SS), IR drop 0.321% (2.25 mV), power 66.8 mW. The two rows are removed.
+
+With the rows removed (commit ``b88da94``), ``signoff run signoff/attn_part.toml -j 5
+--record`` (2,801 s, beside the top's repair stage) gave::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS attn_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the same figures in ``runs/signoff.csv``. The DRC deck ran on 65 of the die's 324
+windows, and LVS traced the GDS's metal and vias to the cells' pins without a device deck, as
+in every partition sign-off run (``signoff-release.rst``).
+
+The project's own checks on repair 4 (``final.odb``, ``final.v`` and ``final.spef``)::
+
+   FAIL  utilization            60.96% (target 53%, allowed 52% to 56%)
+   PASS  slvt_share             20.4% SLVT of 95620 cells (LVT 26519, RVT 49563, SLVT 19538, other 0; at most 32%)
+   PASS  skew_clk_slow            9784 pins, arrival 267.8 to 370.7 ps, skew 62.3 ps (late 62.3, early 57.0), at most 98 ps
+   PASS  skew_clk_fast            9784 pins, arrival 163.8 to 231.3 ps, skew 41.2 ps (late 41.2, early 38.8), at most 98 ps
+   SCAN PASS                      (make scan-shift-part, five chains of 1956 flops, 0 bits differ)
+
+Every other item of ``make check-part`` passed; the utilization stays open (``signoff/pending``).
+
+ECO round on repair 4
+---------------------
+
+``make part-eco`` at commit ``e0f4a8a`` from ``final.odb`` and the first sign-off run's
+parasitics, swaps alone (``PART_ECO_EDITS=swaps``)::
+
+   eco start slow: setup wns -29.3 ps, tns -1762.4 ps, hold wns 13.6 ps, tns 0.0 ps
+   eco swap round 1, 364 cells swapped slow: setup wns -28.9 ps, tns -148.3 ps, hold wns 13.6 ps, tns 0.0 ps
+   eco swap round 6, 0 cells swapped slow: setup wns -28.9 ps, tns -121.9 ps, hold wns 13.6 ps, tns 0.0 ps
+   eco swap: 396 cells swapped
+   Signal 11 received
+    2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+The swaps leave the worst paths at 0.943 ns where they were: the enables of the clock-gate
+clones in the state slots (``load_valid`` and ``u_update/done_slot[0]`` into
+``u_slots/.../u_gate/u_icg_clone13`` and others, -29.3 ps in the final stage's report) and the
+state update's ``chunk_high`` registers. The capture swaps that follow read the timer's paths
+while swapping, and the session crashed; they now list the endpoints first (commit
+``310de0f``). The round has not run again, so the partition's ECO revision has no database and
+no sign-off on the rebuild. Swaps alone do not reach 0.943 ns on the clock-gate enables; the
+round's resizer and ECO route (``PART_ECO_EDITS=all``) have not been tried on it.
+
+What failed or went unchecked
+-----------------------------
+
+The route checks the clock wires at the default spacing, not at the tree's rule, so a net
+that the router moved may stand at the default spacing beside a clock wire; sign-off, which
+holds such nets to the LEF's spacing, passes them. ``repaired.odb`` was later removed from the
+build folder by a make run whose content stamps had changed (the swap stage's database
+``swapped.odb`` and the final files remain), so a later ``make part-gds`` redoes the repair.
