@@ -608,11 +608,12 @@ proc eco_slvt_share {block} {
 # and nothing else, and the caller keeps its database. Returns the count.
 #
 # With use_resizer 0 the resizer is left out and only eco_split_slow_loads buffers, in up to
-# three rounds, the nets with two or more loads over the target: at the top the resizer's wire
-# buffers stand on each net's Steiner tree, many of them over the partitions, and moved 18 to
-# 59 um to the rows on average, which left 157 pins over 320 ps (up to 2,109 ps) after the
-# route and swaps (top-closure-12). A single load gains nothing from a buffer at its own place,
-# so such nets are left to the swap stage's driver swaps.
+# three rounds, with each buffer halfway between the net's driver and its loads over the
+# target: at the top the resizer's wire buffers stand on each net's Steiner tree, many of them
+# over the partitions, and moved 18 to 59 um to the rows on average, which left 157 pins over
+# 320 ps (up to 2,109 ps) after the route and swaps (top-closure-12). A buffer at the loads'
+# centre left its own input at up to 415 ps on the estimate, since the driver's long wire
+# stayed; halfway, it is a repeater, and a later round repeats the wire in front of it.
 proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect {use_resizer 1}} {
   set_max_transition $target_ps [current_design]
   set over [sta::max_slew_violation_count]
@@ -648,7 +649,7 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
     eco_split_slow_loads $block BUFx6f_ASAP7_75t_L
   } else {
     for {set round 1} {$round <= 3} {incr round} {
-      if {[eco_split_slow_loads $block BUFx6f_ASAP7_75t_L 2] == 0} {
+      if {[eco_split_slow_loads $block BUFx6f_ASAP7_75t_L 1 midpoint] == 0} {
         break
       }
     }
@@ -697,8 +698,10 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
 # caller legalizes. The report spells names as the timer does, so the pins are found through
 # the timer. With both corners read the cell name matches a cell of each corner's library,
 # and the first stands for it. A net with fewer than min_loads such pins is left as it is.
-# Returns the number of buffers.
-proc eco_split_slow_loads {block buffer_cell {min_loads 1}} {
+# With place midpoint the buffer goes halfway between the net's driver and the loads' centre,
+# as a repeater, so that neither wire is longer than half the way. Returns the number of
+# buffers.
+proc eco_split_slow_loads {block buffer_cell {min_loads 1} {place centre}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -744,7 +747,22 @@ proc eco_split_slow_loads {block buffer_cell {min_loads 1}} {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
     set count [llength $pins]
-    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {$place eq "midpoint"} {
+      set db_net [sta::sta_to_db_net [get_nets $name]]
+      set driver [$db_net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set box [$driver getBBox]
+      } elseif {[llength [$db_net getBTerms]] == 1} {
+        set box [[lindex [$db_net getBTerms] 0] getBBox]
+      } else {
+        error "repair: no driver of $name found in the database"
+      }
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2.0}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2.0}]
+    }
+    set location [list $x $y]
     insert_buffer -buffer_cell [lindex [get_lib_cells $buffer_cell] 0] -net [get_nets $name] -load_pins $pins \
       -location $location -buffer_name split_slew
     puts [format "repair: %d loads of %s over the limit moved to a new %s at (%.1f, %.1f) um" \
