@@ -99,12 +99,15 @@ groute 29          attn_engine  global route      -28.5     -130.1    +0.6      
 droute 9           attn_engine  detailed route    -15.4     n/a       -9.9       0           0        n/a         top-closure-11.rst
 slew repair 1      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
 slew repair 2      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
+slew repair 4      attn_part    final stage       +7.7      0         +2.0       0           0        n/a         part-closure-11.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Droute 9 gives a probe session's timing of its extraction on the views of the partition's
 slew repair 2, with the SDC read after the extraction and hold at FF; its DRC count is the
 router's. Slew repair 1 and 2 give the final stage's timing after the repair stage, the ECO route
-and the swaps on droute 6, with hold at FF; their DRC count is the ECO route's.
+and the swaps on droute 6, with hold at FF; their DRC count is the ECO route's. Slew repair 4
+gives the final stage's timing after the whole-database route (the router's count), and
+passes sign-off.
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
 8.04% of tiles); that of place 3 is the count of overflowing global-route edges. The top's area

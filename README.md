@@ -19,44 +19,40 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 
 ## Status
 
-The design is not signed off, and no layout of the current RTL has passed sign-off yet. Except
-for the partition's rebuild below (droute 6 and its slew repairs) and the top's droute 9, every
-layout and sign-off figure comes from the earlier RTL (`2b16922`, the partition's RTL from `8cecb6a`), whose databases were lost with
-their build machine. Since then the RTL has changed:
+The partition of the current RTL is signed off in the base revision: `signoff run
+signoff/attn_part.toml --record` on its slew repair 4 gives SIGNOFF PASS (27 checks, commit
+`b88da94`, `runs/part-closure-11.rst`). The engine is not signed off: the top of the current
+RTL has no sign-off yet, and neither level's ECO revision has a sign-off on the current RTL.
+Except for the partition's rebuild (droute 6 and its slew repairs) and the top's droute 9 and
+its stages, every layout and sign-off figure comes from the earlier RTL (`2b16922`, the
+partition's RTL from `8cecb6a`), whose databases were lost with their build machine. Since
+then the RTL has changed:
 
 - Partition (`802703b` to the current commit). Below 16 lanes the partition keeps a copy of the
   value sums for the state update, since the next value phase could restart them before they
   were read, and from 18 lanes up each weight buffer has a reciprocal divider of its own. At the
   shipped 16 lanes neither is built, and the state update's source is again that of the
   signed-off RTL. Synthesis still maps the partition into a new netlist (83,645 cells against
-  83,674, in the exponent table and the rotation network), so the partition is laid out and
-  goes through sign-off again. A rebuild from commit `a9e3123` was stopped in detailed routing, 9.1 ps short
-  of setup at its global route. The rebuild from commit `2b9a9c3` (groute 9, +8.4 ps at global
-  route) routes to 0 violations in 6 h 6 min (droute 6), and after 299 threshold swaps meets
-  setup at SS by 7.4 ps and hold at FF by 2.1 ps (flow `0b3f7f0`). `signoff run
-  signoff/attn_part.toml --record` on it gave SIGNOFF FAIL on slew alone: 17 pins at SS over the
-  320 ps limit (up to 347.4 ps), on two long nets whose wires set the slew
-  (`runs/part-closure-9.rst`). A slew repair stage between route and swap (`make part-repair`)
-  now buffers such nets on the extraction and routes them again. Its repair 2 (commit
-  `37eff87`: 5 buffers, 30 nets rerouted by the held-wiring ECO route, 297 swaps) passes slew
-  in sign-off, with setup +5.3 ps at SS, hold +2.1 ps at FF and IR 0.321%, and fails routing and
-  DRC on 46 corner-spacing misses between the rerouted nets and their held neighbours
-  (SIGNOFF FAIL, 24 checks passing). The stage now routes the changed nets with the detailed
-  router on the whole database (commit `e990576`); that run (repair 3) read 5,335 violations,
-  nearly all M1 and M2 spacing, after its first iteration, and was stopped by the kernel for
-  memory in its second. Probes show that this route reads droute 6's own wires as too close to
-  the supply shapes (4,252 of 5,298 violations name VDD or VSS; 1,907 at 30% of the first
-  iteration on `routed.odb` with no repair), so the stage's route stays open
-  (`runs/part-closure-10.rst`). The partition's ECO revision has not run on the
-  rebuild.
+  83,674, in the exponent table and the rotation network), so the partition was laid out again.
+  The rebuild from commit `2b9a9c3` (groute 9) routes to 0 violations in 6 h 6 min (droute 6),
+  whose sign-off failed on slew alone (17 pins up to 347.4 ps on two long nets,
+  `runs/part-closure-9.rst`). A slew repair stage between route and swap (`make part-repair`)
+  buffers such nets on the extraction and routes them again with the detailed router on the
+  whole database. Its repair 4 (flow `6e18d62`: 5 buffers, the route back to 0 violations in
+  21 minutes, 296 threshold swaps) meets setup at SS by 7.7 ps and hold at FF by 2.0 ps, with
+  IR 0.321%, every routing and DRC check clean and no pin over the slew limit. The route had
+  read droute 6's own clock wires as violating (5,298 violations in its first iteration), since
+  it checked every shape of a clock net at the tree's double-spacing rule; the stage now takes
+  that rule off for the route, as sign-off holds such nets to the LEF's spacing
+  (`runs/part-closure-11.rst`). Repair 2 before it, with the held-wiring ECO route, had failed on
+  46 corner-spacing misses (`runs/part-closure-10.rst`). The partition's ECO round on repair 4
+  crashed after its swaps, which left setup at 0.943 ns at -28.9 ps on clock-gate enables; the
+  crash is mended and the round has not run again.
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. On views of the routed droute 6, groute 29 (-28.5 ps at SS on its
   estimate) routes to 0 violations after nine iterations in 4 h 1 min (droute 9, commit
-  `6194442`). Its repair, swap and final stages have not run, and it has no sign-off: the
-  repair stage's first try on droute 9, with the views of the repaired partition, found 654 pins
-  over 290 ps on the extraction and no legal place for 72 of its 457 buffers. On that
-  extraction, with the SDC read after it (which the repair and swap stages now do), setup is
-  -15.4 ps at SS and hold -9.9 ps at FF (`runs/top-closure-11.rst`).
+  `6194442`). Its slew repair, swap and final stages ran on the views of the partition's repair
+  4 (`runs/top-closure-12.rst`); it has no sign-off.
 
 The figures of the earlier RTL:
 
@@ -98,27 +94,27 @@ typical-only fakeram views, so those paths are estimates.
 | Target | Base, 0.980 ns | Revision, 0.943 ns | Run |
 |---|---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | 32,768 | bench `+test=workload` in the partition's sign-off runs (`runs/signoff.csv`) |
-| Setup at SS with 5% OCV and 30 ps uncertainty, partition | +5.3 ps (slew repair 2 on droute 6, current RTL); +11.0 ps (droute 5) | +1.3 ps (droute 5; not run on droute 6) | partition sign-off (part-closure-10, part-closure-8), eco 1s (eco.rst) |
-| Hold at SS and FF, partition | +2.1 ps at FF (slew repair 2); +3.1 ps (droute 5) | +2.6 ps at FF (droute 5) | as above |
+| Setup at SS with 5% OCV and 30 ps uncertainty, partition | +7.7 ps (slew repair 4 on droute 6, current RTL); +11.0 ps (droute 5) | +1.3 ps (droute 5); -28.9 ps after the swaps of an ECO round on repair 4 that crashed | partition sign-off (part-closure-11, part-closure-8), eco 1s (eco.rst) |
+| Hold at SS and FF, partition | +2.0 ps at FF (slew repair 4); +3.1 ps (droute 5) | +2.6 ps at FF (droute 5) | as above |
 | Setup, top | +21.4 ps at SS (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
 | Hold, top | +2.3 ps at FF (droute 8) | +2.3 ps at FF | as above |
 | Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top passes, 33.7 ps | both pass, 37.0 and 33.7 ps against 47.2 ps | sign-off `slack`, `clocks` |
-| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.321% (slew repair 2 and droute 6; 0.348% on droute 5); top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361%, top 2.421% | sign-off `ir` (part-closure-10, part-closure-9, part-closure-8, eco.rst, top-closure-10) |
-| SLVT at most 32% of cells | partition 20.4% (droute 6 and droute 5), top 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
-| Partition utilization 53% | 60.96% on droute 6 and slew repair 2, open (at most 56%) | unchanged | `make check-part` (part-closure-9, part-closure-10) |
+| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.321% (slew repair 4, as on droute 6; 0.348% on droute 5); top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361%, top 2.421% | sign-off `ir` (part-closure-11, part-closure-9, part-closure-8, eco.rst, top-closure-10) |
+| SLVT at most 32% of cells | partition 20.4% (slew repair 4, droute 6 and droute 5), top 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
+| Partition utilization 53% | 60.96% on droute 6 and its slew repairs, open (at most 56%) | unchanged | `make check-part` (part-closure-9, part-closure-11) |
 | Outline 1.6:1, long side north, die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | unchanged | `make check-top` on droute 8 |
 | Channels between partitions at most 12 um | 10.152 um | unchanged | `make check-top` on droute 8 |
 | Streams on the north edge in the sequencer's order, register port and clocks on the west | 646 and 143 pins, pass | unchanged | `make check-top` on droute 8 |
 | Partitions on M1 to M6, top on M1 to M7 | both pass (droute 5, droute 8) | unchanged | `make check-part`, `make check-top` |
-| Detailed routing without violations | partition 0 after 9 iterations (droute 6; droute 5 too), and the repair's ECO route 0 on its 30 nets; top 0 after 9 iterations (droute 9, current RTL) and 10 (droute 8) | no wire changed | part-closure-9, part-closure-10, top-closure-11, top-closure-10 |
-| DRC and LVS clean | partition: LVS passes, routing and DRC fail on 46 and 10 corner-spacing misses after the repair's ECO route (slew repair 2); earlier RTL: both levels pass | both levels pass (earlier RTL) | sign-off `drc`, `lvs`, `routing` (part-closure-10) |
-| Slew, capacitance and fanout | partition passes after the slew repair (worst 288.8 ps at SS; droute 6 had 17 pins over); top 29 pins (up to 339.5 ps, droute 8) | partition passes; top the same 29 pins | sign-off `electrical` |
+| Detailed routing without violations | partition 0 after 9 iterations (droute 6; droute 5 too), and the slew repair's whole-database route 0 after 4 (repair 4); top 0 after 9 iterations (droute 9, current RTL) and 10 (droute 8) | no wire changed | part-closure-9, part-closure-11, top-closure-11, top-closure-10 |
+| DRC and LVS clean | partition passes DRC, LVS and routing (slew repair 4); earlier RTL: both levels pass | both levels pass (earlier RTL) | sign-off `drc`, `lvs`, `routing` (part-closure-11) |
+| Slew, capacitance and fanout | partition passes after the slew repair (repair 4; droute 6 had 17 pins over); top 29 pins (up to 339.5 ps, droute 8) | partition passes (droute 5); top the same 29 pins | sign-off `electrical` |
 | Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | every run passes at each level | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
 | Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry runs at `2b9a9c3` and `8ec0391` (`tb/README.rst`) |
 | Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
-| Scan shift through every chain | partition 5 of 5 chains (slew repair 2, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-10, part-closure-9, part-closure-8, top-closure-10) |
+| Scan shift through every chain | partition 5 of 5 chains (slew repair 4, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-11, part-closure-9, part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
 | Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
 | ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
@@ -144,20 +140,21 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   SS and 27.5 ps at FF (`runs/top-closure-11.rst`), which the routed top has yet to confirm.
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
-- Layout of the current RTL. The partition's slew repair 2 fails sign-off only on the 46
-  corner-spacing misses that the held-wiring ECO route left (routing and DRC); the stage's
-  detailed route on the whole database (repair 3) had 5,335 violations after its first
-  iteration and was stopped for memory in its second (`runs/part-closure-10.rst`). The partition's ECO revision has
-  not run on the rebuild. The top is routed (droute 9) on views of droute 6; its repair, swap,
-  final and sign-off have not run, and both levels need sign-off in both revisions, with the
-  top's hand-off views following from them.
-- Partition utilization, 60.96% against at most 56% (droute 6 and slew repair 2; 60.63% in `runs/part-closure-8.rst`). It counts the
+- Layout of the current RTL. The partition's base revision is signed off (repair 4); its ECO
+  round crashed after its swaps, which leave setup at 0.943 ns at -28.9 ps on the clock-gate
+  enables, and has not run again since the crash was mended (`runs/part-closure-11.rst`). The
+  top is routed (droute 9) on views of droute 6; its repair, swap and final stages ran on the
+  views of repair 4 (`runs/top-closure-12.rst`), and it has no sign-off in either revision, so
+  the hand-off views of the current RTL are not written.
+- Partition utilization, 60.96% against at most 56% (droute 6 and its slew repairs; 60.63% in `runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
 - Wires drawn by the held-wiring ECO route. The router checks no corner spacing against the
   nets it holds as special wiring: the partition's round with the resizer (`build/part-eco1`)
   left 25 such misses and one rerouted net 50 ps long against its estimate (`runs/eco.rst`), and
-  the slew repair's ECO route left 46 (`runs/part-closure-10.rst`).
+  the slew repair's ECO route left 46 (`runs/part-closure-10.rst`). The slew repair stages now
+  route on the whole database instead; the ECO rounds with the resizer still use the held-wiring
+  route.
 - Mutant survivors. In the top, the result stage's inverted gate-ready value
   (`attn_result_stage.sv:164`) and the output gate's product_valid stuck at 1
   (`attn_output_gate.sv:88`) change no output in functional mode. A SymbiYosys check outside
