@@ -73,6 +73,14 @@ repair 3. The swap and final stages then gave::
 Stage times: extraction 49 s, edit 220 s, route 1,255 s, swap 527 s (with its extraction 64 s),
 final 235 s.
 
+.. image:: part-closure-11.png
+   :width: 300
+   :alt: the partition after repair 4
+
+The final stage's picture of repair 4 (``build/part/reports/final.png``, scaled down): the four
+K/V banks along the west and east edges, the logic between and above them, and the pins on
+the north edge (supply grid not drawn).
+
 =======================  ================  ================  ================
 Figure                   droute 6          Repair 2          Repair 4
 =======================  ================  ================  ================

@@ -63,3 +63,55 @@ first attempt had already named it, and the stage went on from its database
    42              0       0.1 min
 
 The phase took 2,100 s at a peak of 18.2 GB; the first attempt 1,477 s to its stop.
+
+Swaps and final stage after the resizer's repair::
+
+   swap start slow: setup wns -127.4 ps, tns -676.0 ps, hold wns 2.0 ps, tns 0.0 ps
+   swap start fast: setup wns 216.5 ps, tns 0.0 ps, hold wns -13.5 ps, tns -628.7 ps
+   swap: 87 cells swapped
+   swap: 293 cells swapped for hold
+   swap slew round 1, 103 drivers swapped slow: setup wns -19.0 ps, tns -19.0 ps, hold wns 2.0 ps, tns 0.0 ps
+   swap slew round 1, 103 drivers swapped fast: setup wns 246.7 ps, tns 0.0 ps, hold wns -4.4 ps, tns -23.1 ps
+   final: setup at 980 ps (slow), wns -19.0 ps, tns -19.0 ps
+   final: electrical violations in final_electrical.rpt: 157 lines
+
+The repair made the slew worse: 157 pins over 320 ps at SS in the final stage's list, against
+59 before it, the worst at the inputs of the resizer's own wire buffers (``wire19018/A`` at
+2,109 ps) and the SE pins of the first result FIFO's clock-gate clones (1,382 ps). The wire
+buffers were placed on the nets' Steiner trees and then moved 18 to 59 um on average to rows
+with room, so the wires between them are no longer those the resizer sized them for. The
+final stage was stopped before its GDS and nothing of this try is kept but its reports.
+
+Buffers at the loads' centre
+----------------------------
+
+The top's repair now leaves the resizer out and splits the loads over the target in up to
+three rounds (``eco_slew_edit`` with ``use_resizer 0``, commit ``ad562c6``). The first try put
+440 buffers, each for one partition input, at the partition's centre, since the centre was
+taken from the instance's box; it was stopped in the edit phase. With a block's load taken at
+its pin and single loads left out (commit ``ffddf22``), the edit phase split 204 nets, and
+the list after it (on the placement estimate for the changed nets) showed the new buffers' own
+inputs at 336 to 415 ps: the driver's long wire to the buffer stayed. That try was stopped
+before its route.
+
+Buffers halfway to the driver
+-----------------------------
+
+Each split buffer now stands halfway between the net's driver and the centre of its loads over
+the target, as a repeater, and a later round repeats the wire in front of it (commit
+``73be86b``)::
+
+   repair: 654 pins over 290 ps on the extraction
+   repair: 256 buffers split loads that repair_design left over the limit
+   repair: 40 buffers split loads that repair_design left over the limit
+   repair: 0 buffers split loads that repair_design left over the limit
+   eco: 156 cells legalized, mean displacement 29.53 um
+   eco: 104 cells legalized, mean displacement 1.50 um
+   eco: 30 cells legalized, mean displacement 171.56 um
+   eco: 6 cells legalized, mean displacement 86.41 um
+   repair placed: 296 added, 0 removed, 0 resized, 0 swapped, 0 moved, 184 rewired
+   repair: 552 nets to route
+
+No pin is over 290 ps on the estimate after the second round, before legalization. The 36
+cells of the last two rounds of legalization moved 86 to 172 um on average: their halfway
+points lie over a partition, away from any row with room.
