@@ -155,9 +155,20 @@ clones in the state slots (``load_valid`` and ``u_update/done_slot[0]`` into
 ``u_slots/.../u_gate/u_icg_clone13`` and others, -29.3 ps in the final stage's report) and the
 state update's ``chunk_high`` registers. The capture swaps that follow read the timer's paths
 while swapping, and the session crashed; they now list the endpoints first (commit
-``310de0f``). The round has not run again, so the partition's ECO revision has no database and
-no sign-off on the rebuild. Swaps alone do not reach 0.943 ns on the clock-gate enables; the
-round's resizer and ECO route (``PART_ECO_EDITS=all``) have not been tried on it.
+``310de0f``). Run again at commit ``2d9ceb5``::
+
+   eco swap: 396 cells swapped
+   eco capture: 8 capture registers swapped, 0 taken back for hold
+   eco capture swaps slow: setup wns -26.1 ps, tns -97.1 ps, hold wns 13.6 ps, tns 0.0 ps
+   eco: swaps alone, no routing
+   eco final slow: setup wns -26.1 ps, tns -97.1 ps, hold wns 13.6 ps, tns 0.0 ps
+   eco final fast: setup wns 182.9 ps, tns 0.0 ps, hold wns 2.0 ps, tns 0.0 ps
+   eco_count: by kind: added 0, removed 0, resized 0, vt_swapped 402, moved 0, rewired 0
+   eco_count: 402 instances changed, 0.42% of the base's 95624 (at most 5%)
+
+So swaps alone leave the partition 26.1 ps short of 0.943 ns, on the clock-gate enables, and
+the revision's sign-off was not run on this round (its slack check would fail). The round's
+resizer and route (``PART_ECO_EDITS=all``) have not been tried on repair 4.
 
 What failed or went unchecked
 -----------------------------

@@ -46,8 +46,8 @@ then the RTL has changed:
   that rule off for the route, as sign-off holds such nets to the LEF's spacing
   (`runs/part-closure-11.rst`). Repair 2 before it, with the held-wiring ECO route, had failed on
   46 corner-spacing misses (`runs/part-closure-10.rst`). The partition's ECO round on repair 4
-  crashed after its swaps, which left setup at 0.943 ns at -28.9 ps on clock-gate enables; the
-  crash is mended and the round has not run again.
+  (402 threshold swaps, 0.42% of the cells) leaves setup at 0.943 ns at -26.1 ps, on the
+  clock-gate enables of the state slots, so the revision has no sign-off on the current RTL.
 - Top (`4b670a7`). Each load-router port counts its own query halves, so that the word-select
   nets stay within the port. On views of the routed droute 6, groute 29 (-28.5 ps at SS on its
   estimate) routes to 0 violations after nine iterations in 4 h 1 min (droute 9, commit
@@ -94,7 +94,7 @@ typical-only fakeram views, so those paths are estimates.
 | Target | Base, 0.980 ns | Revision, 0.943 ns | Run |
 |---|---|---|---|
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | 32,768 | bench `+test=workload` in the partition's sign-off runs (`runs/signoff.csv`) |
-| Setup at SS with 5% OCV and 30 ps uncertainty, partition | +7.7 ps (slew repair 4 on droute 6, current RTL); +11.0 ps (droute 5) | +1.3 ps (droute 5); -28.9 ps after the swaps of an ECO round on repair 4 that crashed | partition sign-off (part-closure-11, part-closure-8), eco 1s (eco.rst) |
+| Setup at SS with 5% OCV and 30 ps uncertainty, partition | +7.7 ps (slew repair 4 on droute 6, current RTL); +11.0 ps (droute 5) | +1.3 ps (droute 5); -26.1 ps after the 402 swaps of round 1 on repair 4 | partition sign-off (part-closure-11, part-closure-8), eco 1s (eco.rst) |
 | Hold at SS and FF, partition | +2.0 ps at FF (slew repair 4); +3.1 ps (droute 5) | +2.6 ps at FF (droute 5) | as above |
 | Setup, top | +21.4 ps at SS (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
 | Hold, top | +2.3 ps at FF (droute 8) | +2.3 ps at FF | as above |
@@ -117,7 +117,7 @@ typical-only fakeram views, so those paths are estimates.
 | Scan shift through every chain | partition 5 of 5 chains (slew repair 4, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-11, part-closure-9, part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
 | Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
-| ECO changes at most 5% of instances | n/a | partition 417 of 94,753 (0.44%), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (eco.rst) |
+| ECO changes at most 5% of instances | n/a | partition 402 of 95,624 (0.42%, round 1 on repair 4) and 417 of 94,753 (0.44%, droute 5), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (part-closure-11, eco.rst) |
 
 ## What is open
 
@@ -141,8 +141,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
 - Layout of the current RTL. The partition's base revision is signed off (repair 4); its ECO
-  round crashed after its swaps, which leave setup at 0.943 ns at -28.9 ps on the clock-gate
-  enables, and has not run again since the crash was mended (`runs/part-closure-11.rst`). The
+  round of threshold swaps leaves setup at 0.943 ns at -26.1 ps on the clock-gate enables, and
+  the round's resizer and route have not been tried on it (`runs/part-closure-11.rst`). The
   top is routed (droute 9) on views of droute 6; its repair, swap and final stages ran on the
   views of repair 4 (`runs/top-closure-12.rst`), and it has no sign-off in either revision, so
   the hand-off views of the current RTL are not written.
