@@ -115,3 +115,44 @@ the target, as a repeater, and a later round repeats the wire in front of it (co
 No pin is over 290 ps on the estimate after the second round, before legalization. The 36
 cells of the last two rounds of legalization moved 86 to 172 um on average: their halfway
 points lie over a partition, away from any row with room.
+
+The stage (``make top-final`` at commit ``73be86b``) then routed the 552 nets on the whole
+database in three attempts: the first stopped in its third iteration on the same SI pin as
+before (``net15045``), the second on a scan flop's SE pin in the output gate
+(``u_result/u_output_gate/partial_low[2][17]``, ``net9844``), and the third, with both nets'
+wires removed, routed to 0 violations::
+
+   attempt  iterations (violations)                 time
+   1        14,107; 343; stopped on DRT-1231        1,508 s
+   2        13,906; 389; stopped on DRT-1231        1,562 s
+   3        14,203; 342; 128; 0                     2,064 s, 18.3 GB
+
+Swaps and final stage after the halfway split::
+
+   swap start slow: setup wns -185.0 ps, tns -755.7 ps, hold wns 6.0 ps, tns 0.0 ps
+   swap start fast: setup wns 116.8 ps, tns 0.0 ps, hold wns -11.8 ps, tns -460.8 ps
+   swap: 72 cells swapped
+   swap hold round 1, 279 cells swapped fast: setup wns 134.3 ps, tns 0.0 ps, hold wns -2.7 ps, tns -9.7 ps
+   swap: 138 drivers swapped for slew
+   swap: 0 added, 0 removed, 0 resized, 482 swapped, 0 moved, 0 rewired
+   final: setup at 980 ps (slow), wns -125.2 ps, tns -283.3 ps
+   final: setup at 943 ps (slow), wns -162.2 ps, tns -638.4 ps
+   final: hold at slow, wns 6.0 ps, tns 0.0 ps
+   final: hold at fast, wns -2.7 ps, tns -9.7 ps
+   final: electrical violations in final_electrical.rpt: 46 lines
+
+The final stage lists 46 pins over the 320 ps limit (59 before the repair), but setup is now
+-125.2 ps at SS. The worst path runs from the pair-bias stage's ``pb_data[73]`` register to
+``u_part3/pb_data[73]``, through ``split_slew18709``, which drives 91.3 fF with a slew of
+1,496 ps at the partition's pin and 498 ps of wire: one of the 36 halfway buffers whose
+point lay over a partition and that the legalization moved 86 to 172 um to a row with room.
+The worst slews are of the same kind (``u_router/g_port[1].held_data[174]`` at 742 ps, the
+inputs of ``split_slew18866`` and others). The flow's own drop analysis in the final stage read
+3.04% on the worst rail.
+
+.. image:: top-closure-12.png
+   :width: 480
+   :alt: the top after the repair, swaps and final stage
+
+The final stage's picture (``build/top/reports/final.png``): the strip with the pair-bias bank
+and the two buffers along the north edge, the four partitions below it.
