@@ -100,6 +100,8 @@ droute 9           attn_engine  detailed route    -15.4     n/a       -9.9      
 slew repair 1      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
 slew repair 2      attn_part    final stage       +5.3      0         +2.1       0           0        n/a         part-closure-10.rst
 slew repair 4      attn_part    final stage       +7.7      0         +2.0       0           0        n/a         part-closure-11.rst
+slew repair 1      attn_engine  final stage       -19.0     -19.0     -4.4       0           0        n/a         top-closure-12.rst
+slew repair 2      attn_engine  final stage       -125.2    -283.3    -2.7       0           0        n/a         top-closure-12.rst
 =================  ===========  ================  ========  ========  =========  ==========  =======  ==========  ========================
 
 Droute 9 gives a probe session's timing of its extraction on the views of the partition's
@@ -107,7 +109,9 @@ slew repair 2, with the SDC read after the extraction and hold at FF; its DRC co
 router's. Slew repair 1 and 2 give the final stage's timing after the repair stage, the ECO route
 and the swaps on droute 6, with hold at FF; their DRC count is the ECO route's. Slew repair 4
 gives the final stage's timing after the whole-database route (the router's count), and
-passes sign-off.
+passes sign-off. The top's slew repairs 1 (the resizer's wire buffers) and 2 (buffers halfway
+to the driver) on droute 9 give the final stage's timing with hold at FF and the router's
+count; repair 1's final stage was stopped before its GDS.
 
 Overflow of trial place 1 is the placer's routability estimate (total routing overflow 1,024.8,
 8.04% of tiles); that of place 3 is the count of overflowing global-route edges. The top's area

@@ -13,9 +13,9 @@ timing ECO rounds on the routed base database.
 You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integration notes in
 `doc/integration.rst` and the design review in `doc/design_review.rst`.
 
-<img src="runs/attn_engine-routed.png" width="480" alt="attn_engine after detailed routing">
+<img src="runs/top-closure-12.png" width="480" alt="attn_engine after its final stage">
 
-*The routed top level (droute 8): the strip with the pair-bias bank and the two buffers along the north edge, the four partitions in a row below it (supply grid not drawn).*
+*The top level of the current RTL after its slew repair, swaps and final stage on droute 9: the strip with the pair-bias bank and the two buffers along the north edge, the four partitions in a row below it (supply grid not drawn).*
 
 ## Status
 
@@ -52,7 +52,11 @@ then the RTL has changed:
   nets stay within the port. On views of the routed droute 6, groute 29 (-28.5 ps at SS on its
   estimate) routes to 0 violations after nine iterations in 4 h 1 min (droute 9, commit
   `6194442`). Its slew repair, swap and final stages ran on the views of the partition's repair
-  4 (`runs/top-closure-12.rst`); it has no sign-off.
+  4 (`runs/top-closure-12.rst`). The resizer's wire buffers, placed over the partitions and moved
+  18 to 59 um to rows with room, made the slew worse (157 pins over 320 ps); buffers halfway
+  between each driver and its slow loads (commit `73be86b`) leave 46 pins over the limit, but 36
+  of them stood over a partition and were moved 86 to 172 um, and setup is -125.2 ps at SS
+  (hold -2.7 ps at FF) in the final stage.
 
 The figures of the earlier RTL:
 
@@ -123,9 +127,14 @@ typical-only fakeram views, so those paths are estimates.
 
 Every open item that a check reports stands in `signoff/pending` with its figure.
 
-- Slew at the top. On the earlier RTL 29 pins stayed over the 320 ps limit at SS in sign-off
-  (droute 8). On droute 9 of the current RTL the repair stage's extraction finds 654 pins over
-  290 ps, and its buffers found no legal place for 72 of them (`runs/top-closure-11.rst`).
+- Slew and setup at the top. On the earlier RTL 29 pins stayed over the 320 ps limit at SS in
+  sign-off (droute 8). On droute 9 of the current RTL 59 pins are over it before the slew
+  repair, and the repair's buffers have no room where the nets need them: the strip is full
+  beside the partitions' pins, and a buffer whose place lies over a partition is legalized far
+  away. After the repair with halfway buffers, 46 pins are over the limit and setup is
+  -125.2 ps at SS, on nets whose buffer moved 86 to 172 um (`runs/top-closure-12.rst`). A buffer
+  point inside a block is not yet moved to the block's edge, and the slew margin has not been
+  moved into the global-route stage.
 - Flat timing (`runs/top-closure-10.rst`). The net from `u_sequencer/seq_init` into
   `u_part3` misses setup by 79.2 ps in flat timing while the top's view-based timing meets
   it. The scan-input proof's failure there was the proof's own: its fanout search stopped at
@@ -144,8 +153,8 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   round of threshold swaps leaves setup at 0.943 ns at -26.1 ps on the clock-gate enables, and
   the round's resizer and route have not been tried on it (`runs/part-closure-11.rst`). The
   top is routed (droute 9) on views of droute 6; its repair, swap and final stages ran on the
-  views of repair 4 (`runs/top-closure-12.rst`), and it has no sign-off in either revision, so
-  the hand-off views of the current RTL are not written.
+  views of repair 4 and miss setup and slew (above), so neither revision of the top passes
+  sign-off and the hand-off views of the current RTL are not written.
 - Partition utilization, 60.96% against at most 56% (droute 6 and its slew repairs; 60.63% in `runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
