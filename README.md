@@ -114,10 +114,10 @@ typical-only fakeram views, so those paths are estimates.
 | DRC and LVS clean | partition passes DRC, LVS and routing (slew repair 4); earlier RTL: both levels pass | both levels pass (earlier RTL) | sign-off `drc`, `lvs`, `routing` (part-closure-11) |
 | Slew, capacitance and fanout | partition passes after the slew repair (repair 4; droute 6 had 17 pins over); top 29 pins (up to 339.5 ps, droute 8) | partition passes (droute 5); top the same 29 pins | sign-off `electrical` |
 | Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
-| Bench on RTL | every run passes at each level | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
-| Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry runs at `2b9a9c3` and `8ec0391` (`tb/README.rst`) |
-| Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
-| Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry runs at `2b9a9c3` and `8ec0391` |
+| Bench on RTL | every run passes at each level | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
+| Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` (`tb/README.rst`) |
+| Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
+| Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
 | Scan shift through every chain | partition 5 of 5 chains (slew repair 4, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-11, part-closure-9, part-closure-8, top-closure-10) |
 | No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
 | Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
@@ -203,7 +203,7 @@ Icarus Verilog, SymbiYosys, Python 3 with docutils, and the ASAP7 kit in `$PDK_R
 | `make signoff` | both levels of the base to GDS and a whole `signoff run` each, the project's own checks, then the ECO rounds of both levels and their sign-off runs (hours) |
 | `make handoff` | GDS, netlists, SPEF (one rule set serves every corner), both modes' SDC, and the LEF and Liberty at three corners of the partition and the engine, for both revisions (`build/handoff`, `build/handoff/eco`) |
 | `make part-place`, `make part-check` | partition synthesis, floorplan, grid, scan, placement, and the floorplan check |
-| `make part-cts`, `part-groute`, `part-route`, `part-repair`, `part-swap`, `part-final`, `part-gds` | partition clock tree, global routing with repair on its estimate, detailed route to the router's end on 12 threads, slew repair with buffers and an ECO route on the extraction, threshold swaps on the extraction, netlist, SPEF and SDC, GDS |
+| `make part-cts`, `part-groute`, `part-route`, `part-repair`, `part-swap`, `part-final`, `part-gds` | partition clock tree, global routing with repair on its estimate, detailed route to the router's end on 12 threads, slew repair with buffers on the extraction and a detailed route of the changed nets on the whole database, threshold swaps on the extraction, netlist, SPEF and SDC, GDS |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-repair`, `top-swap`, `top-final` | top synthesis, partition views, floorplan, grid, placement, clock tree, global and detailed routing, slew repair, threshold swaps on the extraction, netlist, SPEF, SDC and GDS |
 | `make part-eco`, `make top-eco`, `make signoff-eco` | timing ECO round 1 of each level at 0.943 ns from the signed-off base database (threshold swaps; `PART_ECO_EDITS=all` lets the partition's resizer and ECO route follow), and the revision's sign-off runs |
 | `make early` | constraints and taps before routing, on both levels |
