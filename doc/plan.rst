@@ -857,14 +857,19 @@ capacitance per um, in rounds that each read the incremental global route of the
 own changes. The detailed route (``make part-route``) then runs to the router's
 end. Slew is mended on the extraction of the routed wires by the repair stage
 (``make part-repair``, ``flow/part/repair.tcl``; ``make top-repair`` at the top):
-every net with a pin over 290 ps is buffered by the resizer, the load pins it
-leaves over the limit go to a new buffer at their centre, and the changed nets
-are routed again by the ECO route below. Setup is then mended on the extraction
-by threshold swaps alone (``make part-swap``, ``flow/part/swap.tcl``), which move
-no cell and change no wire. The router does not check corner spacing against
-wires held as special wiring (1,819 misses in ``runs/part-closure-5.rst``), and
-the repair stage and the ECO round's routing hold other nets in the same way, so
-they meet the same limit; sign-off's routing and DRC checks judge their wires.
+in the partition every net with a pin over 290 ps is buffered by the resizer, and
+the load pins it leaves over the limit go to a new buffer at their centre; at the
+top the resizer is left out and each net's slow loads go to a buffer halfway to
+its driver, in up to three rounds. The detailed router then routes the changed
+nets on the whole database, keeping every other net's wires through its first
+three iterations, with the clock tree's non-default rule taken off for the route
+(``runs/part-closure-11.rst``); a net whose pin the router finds without access
+point is routed from the start in another attempt. Setup is then mended on the
+extraction by threshold swaps alone (``make part-swap``, ``flow/part/swap.tcl``),
+which move no cell and change no wire. The router does not check corner spacing
+against wires held as special wiring (1,819 misses in ``runs/part-closure-5.rst``),
+and the ECO round's routing holds other nets in the same way, so it meets the same
+limit; sign-off's routing and DRC checks judge its wires.
 
 ``tools/eco_count.tcl`` counts the instances that were added, removed, resized,
 swapped to another threshold, moved or rewired, against the base database and over all
