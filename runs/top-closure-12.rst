@@ -156,3 +156,52 @@ inputs of ``split_slew18866`` and others). The flow's own drop analysis in the f
 
 The final stage's picture (``build/top/reports/final.png``): the strip with the pair-bias bank
 and the two buffers along the north edge, the four partitions below it.
+
+Sign-off of slew repair 2
+-------------------------
+
+``signoff run signoff/attn_engine.toml -j 8 --record`` (commit ``3d3d149``, started when the
+final stage ended; the partition's views and GDS of repair 4)::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 46 pins over; worst u_router/g_port[1].held_data[174]$_DFF_P_/D 0.7423 ns (at most 0.32) [open: ...]
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.12522 ns (at least 0), u_bias_bank/u_pair1_stage/pb_data[73]$_DFF_P_/QN to u_part3/pb_data[73]; 5 of 24145 endpoints miss, by 0.2833 ns in all
+         fail hold/func/FF: -0.002706 ns (at least 0), u_bias_bank/bias_wdata[13]$_DFF_P_/QN to u_bias/u_mem/wd_in[13]; 5 of 24158 endpoints miss, by 0.009284 ns in all
+         fail hold/shift/FF: -0.002706 ns (at least 0), the same path
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.052028 ns (at most 0.049), u_bias_input/spare_data[70]$_DFF_P_/CLK at 0.793, mean 0.8451; 48 of 1039 port registers over
+         fail slew/func/TT: 70.039 ps (at most 60), u_reset/u_part2_reset/reset_n$_DFF_P_/CLK; 1 of 10484 pins over
+         fail slew/shift/TT: the same pin
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv, gatesim, lvs, routing, ir (2.37%), power, macros, sdc, exceptions, constrained
+
+Sign-off reads the same setup, hold and slew as the final stage. The crossings check, which
+failed on droute 8 on the partitions' scan inputs, now passes with them listed.
+
+The project's own checks on the same databases (``build/top/final.*`` with the partition's
+``final.v`` and ``final.spef``)::
+
+   check-top              pass (outline, partition row, channels 10.152 um, pins, SLVT 19.9%, M7)
+   check-clocks-top-slow  FAIL skew_clk_slow 136.0 ps (at most 98), boundary_spread_slow 152.2 ps (at most 30)
+   check-clocks-top-fast  FAIL skew_clk_fast 106.7 ps, boundary_spread_fast 98.3 ps
+   flat-timing-func-slow  FAIL setup -369.4 ps into the partitions, hold -17.2 ps; scan proof passes
+   flat-timing-func-fast  FAIL setup -31.1 ps into the partitions, hold -13.9 ps; scan proof passes
+   flat-timing-shift-slow pass (hold +2.5 ps)
+   flat-timing-shift-fast FAIL hold -6.7 ps
+   scan-shift-top         SCAN PASS, 27 chains, 0 errors
+   fourstate              FOURSTATE PASS (RTL and netlists)
+
+The worst flat setup path enters ``u_part3`` through the net with the 1,496 ps slew, whose
+slow edge the partition's first buffers carry on (725 ps in one of its hold buffers); the
+top's view-based timing counts that pin's slew only at the view's arc.
+
+What failed or went unchecked
+-----------------------------
+
+The top is not signed off. Its slew repair needs room that the strip does not have where the
+nets need it, and a buffer point over a partition is legalized far away; the next try should
+move such points to the block's edge, or reserve rows beside the partitions' pins, or move
+the slew margin into the global-route stage and route again. The top's layout up to droute 9
+stands on views of droute 6. Neither the top's ECO round nor its revision's sign-off ran on
+the current RTL.

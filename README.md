@@ -100,11 +100,11 @@ typical-only fakeram views, so those paths are estimates.
 | Tile pass at most 32,768 cycles (16 lanes) | 32,768 | 32,768 | bench `+test=workload` in the partition's sign-off runs (`runs/signoff.csv`) |
 | Setup at SS with 5% OCV and 30 ps uncertainty, partition | +7.7 ps (slew repair 4 on droute 6, current RTL); +11.0 ps (droute 5) | +1.3 ps (droute 5); -26.1 ps after the 402 swaps of round 1 on repair 4 | partition sign-off (part-closure-11, part-closure-8), eco 1s (eco.rst) |
 | Hold at SS and FF, partition | +2.0 ps at FF (slew repair 4); +3.1 ps (droute 5) | +2.6 ps at FF (droute 5) | as above |
-| Setup, top | +21.4 ps at SS (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
-| Hold, top | +2.3 ps at FF (droute 8) | +2.3 ps at FF | as above |
-| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top passes, 33.7 ps | both pass, 37.0 and 33.7 ps against 47.2 ps | sign-off `slack`, `clocks` |
-| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.321% (slew repair 4, as on droute 6; 0.348% on droute 5); top 2.359% VDD and 2.342% VSS (droute 8) | partition 0.361%, top 2.421% | sign-off `ir` (part-closure-11, part-closure-9, part-closure-8, eco.rst, top-closure-10) |
-| SLVT at most 32% of cells | partition 20.4% (slew repair 4, droute 6 and droute 5), top 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
+| Setup, top | -125.2 ps at SS (slew repair 2 on droute 9, current RTL); +21.4 ps (droute 8) | +7.7 ps at SS, round 1 on droute 8 | top sign-off (top-closure-10), eco.rst |
+| Hold, top | -2.7 ps at FF (slew repair 2 on droute 9); +2.3 ps (droute 8) | +2.3 ps at FF | as above |
+| Port budgets (inputs 40% and 45%, outputs 40%, register port 50%) and port-register skew at most 49 ps | partition passes, skew 37.0 ps; top fails at 52.0 ps (slew repair 2 on droute 9; 33.7 ps on droute 8) | both pass, 37.0 and 33.7 ps against 47.2 ps | sign-off `slack`, `clocks` |
+| Static IR drop within 3% per rail (0.5% partition, 2.5% top) | partition 0.321% (slew repair 4, as on droute 6; 0.348% on droute 5); top 2.37% VDD and 2.35% VSS (slew repair 2 on droute 9), 2.359% and 2.342% (droute 8) | partition 0.361%, top 2.421% | sign-off `ir` (part-closure-11, part-closure-9, part-closure-8, eco.rst, top-closure-12, top-closure-10) |
+| SLVT at most 32% of cells | partition 20.4% (slew repair 4, droute 6 and droute 5), top 19.9% (slew repair 2 on droute 9), 19.1% (droute 8) | partition 20.7%, top 19.2% | `make check-part`, `make check-top`, eco.rst |
 | Partition utilization 53% | 60.96% on droute 6 and its slew repairs, open (at most 56%) | unchanged | `make check-part` (part-closure-9, part-closure-11) |
 | Outline 1.6:1, long side north, die area at most 190,000 um2 | 550.368 x 343.980 um (1.600), 189,315.6 um2 | unchanged | `make check-top` on droute 8 |
 | Channels between partitions at most 12 um | 10.152 um | unchanged | `make check-top` on droute 8 |
@@ -112,15 +112,15 @@ typical-only fakeram views, so those paths are estimates.
 | Partitions on M1 to M6, top on M1 to M7 | both pass (droute 5, droute 8) | unchanged | `make check-part`, `make check-top` |
 | Detailed routing without violations | partition 0 after 9 iterations (droute 6; droute 5 too), and the slew repair's whole-database route 0 after 4 (repair 4); top 0 after 9 iterations (droute 9, current RTL) and 10 (droute 8) | no wire changed | part-closure-9, part-closure-11, top-closure-11, top-closure-10 |
 | DRC and LVS clean | partition passes DRC, LVS and routing (slew repair 4); earlier RTL: both levels pass | both levels pass (earlier RTL) | sign-off `drc`, `lvs`, `routing` (part-closure-11) |
-| Slew, capacitance and fanout | partition passes after the slew repair (repair 4; droute 6 had 17 pins over); top 29 pins (up to 339.5 ps, droute 8) | partition passes (droute 5); top the same 29 pins | sign-off `electrical` |
-| Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings failed on the partitions' scan inputs, now listed | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
+| Slew, capacitance and fanout | partition passes after the slew repair (repair 4; droute 6 had 17 pins over); top 46 pins (up to 742.3 ps, slew repair 2 on droute 9), 29 pins (up to 339.5 ps, droute 8) | partition passes (droute 5); top the same 29 pins | sign-off `electrical` |
+| Equivalence, bench on the netlists, crossings | both levels pass equivalence and gate-level simulation; the top's crossings pass with the partitions' scan inputs listed (slew repair 2 on droute 9) | partition passes | sign-off `equiv`, `gatesim`, `crossings` |
 | Bench on RTL | every run passes at each level | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
 | Partition bench at 12, 16 and 20 lanes, value phases at each width's minimum spacing | `spacing` and `workload` pass at each width | same RTL | `make bench-lanes` in the CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` (`tb/README.rst`) |
 | Coverage, lines and branches at least 90% | top 98.66% and 97.86%, partition 99.44% and 99.53% | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
 | Mutants caught: 85% of 30, 70% of 20 in control logic | top 28 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | same RTL | CI dry runs at `2b9a9c3`, `8ec0391` and `3d3d149` |
-| Scan shift through every chain | partition 5 of 5 chains (slew repair 4, droute 6 and droute 5), top 27 of 27 (droute 8 with droute 5) | not run | `make scan-shift` (part-closure-11, part-closure-9, part-closure-8, top-closure-10) |
-| No control output unknown after reset (four-state) | RTL passes, netlists pass (droute 8 with droute 5) | not run | `make fourstate` (top-closure-10) |
-| Flat timing across the hierarchy | func setup -79.2 ps at SS (seq_init into u_part3), hold met, shift met; the scan-input proof failed by its own fault, since mended (droute 8 with droute 5) | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-10) |
+| Scan shift through every chain | partition 5 of 5 chains (slew repair 4, droute 6 and droute 5), top 27 of 27 (slew repair 2 on droute 9 with repair 4; droute 8 with droute 5) | not run | `make scan-shift` (part-closure-11, part-closure-9, part-closure-8, top-closure-12, top-closure-10) |
+| No control output unknown after reset (four-state) | RTL passes, netlists pass (slew repair 2 on droute 9 with repair 4; droute 8 with droute 5) | not run | `make fourstate` (top-closure-12, top-closure-10) |
+| Flat timing across the hierarchy | on slew repair 2 of droute 9 with repair 4: func setup -369.4 ps at SS and -31.1 ps at FF into the partitions, hold -17.2 and -13.9 ps, shift hold -6.7 ps at FF, the scan-input proof passes; on droute 8 with droute 5 func setup -79.2 ps | func setup -116.2 ps at SS on the same path, hold met, shift not run | `make flat-timing` (top-closure-12, top-closure-10) |
 | ECO changes at most 5% of instances | n/a | partition 402 of 95,624 (0.42%, round 1 on repair 4) and 417 of 94,753 (0.44%, droute 5), top 121 of 57,547 (0.21%) | `tools/eco_count.tcl` (part-closure-11, eco.rst) |
 
 ## What is open
@@ -135,18 +135,13 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   -125.2 ps at SS, on nets whose buffer moved 86 to 172 um (`runs/top-closure-12.rst`). A buffer
   point inside a block is not yet moved to the block's edge, and the slew margin has not been
   moved into the global-route stage.
-- Flat timing (`runs/top-closure-10.rst`). The net from `u_sequencer/seq_init` into
-  `u_part3` misses setup by 79.2 ps in flat timing while the top's view-based timing meets
-  it. The scan-input proof's failure there was the proof's own: its fanout search stopped at
-  the partitions' boundary, so their scan inputs reached no endpoint. The search is now flat,
-  its self-test plants inputs inside a submodule, and on the placed top of the current RTL
-  (development run, `runs/top-closure-11.rst`) all 26 core scan inputs reach an SI pin held at
-  0 by scan_en; flat timing has not run on routed databases since. The clock check's boundary
-  spread between the partitions' registers and the top's is 95.7 ps at SS and 54.9 ps at FF (at
-  most 30 ps). On views of the rebuilt partition's clock-tree stage the top's tree scaled from SS
-  to FF by about 0.62 and the path through a partition by about 0.69 (groute 28); on the routed
-  droute 6 views the tree step reads the partitions' registers 17.3 ps after the top's flops at
-  SS and 27.5 ps at FF (`runs/top-closure-11.rst`), which the routed top has yet to confirm.
+- Flat timing and clocks (`runs/top-closure-12.rst`). On the top's slew repair 2 with the
+  partition's repair 4, flat timing misses setup into the partitions by 369.4 ps at SS (through
+  the 1,496 ps slew at `u_part3/pb_data[73]`) and hold by 17.2 ps; the scan-input proof passes
+  at both corners. The clock check reads a skew of 136.0 ps at SS (at most 98) and a boundary
+  spread of 152.2 ps between the partitions' registers and the top's (at most 30); the top's
+  tree was built on views of droute 6. On droute 8 of the earlier RTL flat setup missed by
+  79.2 ps (`runs/top-closure-10.rst`).
 - Hand-off. `make handoff-base` writes every view of the base revision; `make handoff-eco`
   has not run.
 - Layout of the current RTL. The partition's base revision is signed off (repair 4); its ECO
