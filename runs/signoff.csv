@@ -7,19 +7,19 @@ attn_engine,bench_tile_cycles,32768
 attn_engine,bench_turn_column_row_cycles,2432
 attn_engine,bench_turn_cycles,2386
 attn_engine,bench_turn_row_column_cycles,2478
-attn_engine,cell_area_um2,9050.81
+attn_engine,cell_area_um2,9288.95
 attn_engine,core_area_um2,185471
 attn_engine,die_area_um2,189316
-attn_engine,excepted_endpoints,1972
+attn_engine,excepted_endpoints,1980
 attn_engine,exceptions,12
-attn_engine,hold_slack_ns,0.002268
+attn_engine,hold_slack_ns,-0.002706
 attn_engine,max_delays_ns,10.98
 attn_engine,period_ns,0.98
-attn_engine,power_mw,308.214
-attn_engine,setup_slack_ns,0.021435
-attn_engine,synth_cells,43900
-attn_engine,timed_endpoints,48812
-attn_engine,wire_length_um,720062
+attn_engine,power_mw,309.693
+attn_engine,setup_slack_ns,-0.125219
+attn_engine,synth_cells,44768
+attn_engine,timed_endpoints,48948
+attn_engine,wire_length_um,751951
 attn_engine_eco,bench_drain_wait_cycles,173
 attn_engine_eco,bench_power_from_ns,34833.8
 attn_engine_eco,bench_power_to_ns,66991.5

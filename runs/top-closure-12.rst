@@ -161,7 +161,8 @@ Sign-off of slew repair 2
 -------------------------
 
 ``signoff run signoff/attn_engine.toml -j 8 --record`` (commit ``3d3d149``, started when the
-final stage ended; the partition's views and GDS of repair 4)::
+final stage ended; the partition's views and GDS of repair 4; the slack and clock rows were
+added to ``signoff/pending`` after it)::
 
    OPEN  electrical   7 of 13 items passed
          fail slew/func/SS: 46 pins over; worst u_router/g_port[1].held_data[174]$_DFF_P_/D 0.7423 ns (at most 0.32) [open: ...]
@@ -174,8 +175,12 @@ final stage ended; the partition's views and GDS of repair 4)::
          fail slew/func/TT: 70.039 ps (at most 60), u_reset/u_part2_reset/reset_n$_DFF_P_/CLK; 1 of 10484 pins over
          fail slew/shift/TT: the same pin
    PASS  crossings    9 of 9 items passed
-   PASS  equiv, gatesim, lvs, routing, ir (2.37%), power, macros, sdc, exceptions, constrained
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+   PASS  equiv, gatesim, lvs, routing, ir (2.37% VDD, 2.35% VSS), power, macros, sdc, exceptions, constrained
+   SIGNOFF FAIL attn_engine (not signed off): 26 passed; failed: slack, clocks; open: electrical
 
+The run took 3,911 s, most of it in DRC.
 Sign-off reads the same setup, hold and slew as the final stage. The crossings check, which
 failed on droute 8 on the partitions' scan inputs, now passes with them listed.
 

@@ -22,7 +22,8 @@ You find the specification in `doc/plan.rst` and `doc/interface.rst`, the integr
 The partition of the current RTL is signed off in the base revision: `signoff run
 signoff/attn_part.toml --record` on its slew repair 4 gives SIGNOFF PASS (27 checks, commit
 `b88da94`, `runs/part-closure-11.rst`). The engine is not signed off: the top of the current
-RTL has no sign-off yet, and neither level's ECO revision has a sign-off on the current RTL.
+RTL fails sign-off on setup, hold, clock and slew limits after its slew repair, and neither
+level's ECO revision has a sign-off on the current RTL.
 Except for the partition's rebuild (droute 6 and its slew repairs) and the top's droute 9 and
 its stages, every layout and sign-off figure comes from the earlier RTL (`2b16922`, the
 partition's RTL from `8cecb6a`), whose databases were lost with their build machine. Since
@@ -56,7 +57,10 @@ then the RTL has changed:
   18 to 59 um to rows with room, made the slew worse (157 pins over 320 ps); buffers halfway
   between each driver and its slow loads (commit `73be86b`) leave 46 pins over the limit, but 36
   of them stood over a partition and were moved 86 to 172 um, and setup is -125.2 ps at SS
-  (hold -2.7 ps at FF) in the final stage.
+  (hold -2.7 ps at FF). `signoff run signoff/attn_engine.toml --record` on it (commit
+  `3d3d149`) gives SIGNOFF FAIL: 26 checks pass (DRC, LVS, routing, IR 2.37%, crossings,
+  equivalence and gate-level simulation among them), slack and clocks fail (port skew 52.0 ps,
+  one clock pin at 70 ps at TT), and slew is open (46 pins).
 
 The figures of the earlier RTL:
 
@@ -148,8 +152,9 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   round of threshold swaps leaves setup at 0.943 ns at -26.1 ps on the clock-gate enables, and
   the round's resizer and route have not been tried on it (`runs/part-closure-11.rst`). The
   top is routed (droute 9) on views of droute 6; its repair, swap and final stages ran on the
-  views of repair 4 and miss setup and slew (above), so neither revision of the top passes
-  sign-off and the hand-off views of the current RTL are not written.
+  views of repair 4, and its sign-off fails on slack and clocks with slew open (above). The
+  top's ECO round has not run on the current RTL, and the hand-off views of the current RTL are
+  not written.
 - Partition utilization, 60.96% against at most 56% (droute 6 and its slew repairs; 60.63% in `runs/part-closure-8.rst`). It counts the
   clock-gate clones, the hold buffers and the fanout repair's buffers, which last raised it
   from 59.99%.
