@@ -691,6 +691,31 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
   return $unrouted
 }
 
+# The boxes (um) of the block and macro instances
+proc eco_block_boxes {block} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  return $boxes
+}
+
+# Whether a point (um) lies within margin um of one of the boxes
+proc eco_over_block {boxes x y margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Split the loads that repair_design left over the slew limit
 # repair_design decides by its own estimate of a net's wire, and on droute 6 it left the
 # clock gates' SE net (21 loads, 347 ps on the extraction) as it was (part-closure-10). The
@@ -699,8 +724,8 @@ proc eco_slew_edit {block target_ps reannotate corners report_dir prefix connect
 # the timer. With both corners read the cell name matches a cell of each corner's library,
 # and the first stands for it. A net with fewer than min_loads such pins is left as it is.
 # With place midpoint the buffer goes halfway between the net's driver and the loads' centre,
-# as a repeater, so that neither wire is longer than half the way. Returns the number of
-# buffers.
+# as a repeater, so that neither wire is longer than half the way, or nearer the driver where
+# the halfway point lies over a block. Returns the number of buffers.
 proc eco_split_slow_loads {block buffer_cell {min_loads 1} {place centre}} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -726,6 +751,7 @@ proc eco_split_slow_loads {block buffer_cell {min_loads 1} {place centre}} {
   }
   set added 0
   set dbu [$block getDbUnitsPerMicron]
+  set block_boxes [eco_block_boxes $block]
   dict for {name pins} $nets {
     if {[llength $pins] < $min_loads} {
       continue
@@ -759,8 +785,21 @@ proc eco_split_slow_loads {block buffer_cell {min_loads 1} {place centre}} {
       } else {
         error "repair: no driver of $name found in the database"
       }
-      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2.0}]
-      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2.0}]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # A halfway point over a block moves towards the driver until it is 2 um clear of
+      # every block: on the top's repair 2, 36 buffers whose point lay over a partition were
+      # legalized 86 to 172 um away (top-closure-12).
+      set load_x $x
+      set load_y $y
+      for {set step 25} {$step <= 50} {incr step} {
+        set t [expr {$step / 50.0}]
+        set x [expr {$load_x + $t * ($driver_x - $load_x)}]
+        set y [expr {$load_y + $t * ($driver_y - $load_y)}]
+        if {![eco_over_block $block_boxes $x $y 2.0]} {
+          break
+        }
+      }
     }
     set location [list $x $y]
     insert_buffer -buffer_cell [lindex [get_lib_cells $buffer_cell] 0] -net [get_nets $name] -load_pins $pins \
