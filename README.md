@@ -136,9 +136,10 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   repair, and the repair's buffers have no room where the nets need them: the strip is full
   beside the partitions' pins, and a buffer whose place lies over a partition is legalized far
   away. After the repair with halfway buffers, 46 pins are over the limit and setup is
-  -125.2 ps at SS, on nets whose buffer moved 86 to 172 um (`runs/top-closure-12.rst`). A buffer
-  point inside a block is not yet moved to the block's edge, and the slew margin has not been
-  moved into the global-route stage.
+  -125.2 ps at SS, on nets whose buffer moved 86 to 172 um (`runs/top-closure-12.rst`). Since commit
+  `2fcad09` a halfway point over a block or macro moves towards the driver until it is clear;
+  no run of it has reached the final stage yet. The slew margin has not been moved into the
+  global-route stage.
 - Flat timing and clocks (`runs/top-closure-12.rst`). On the top's slew repair 2 with the
   partition's repair 4, flat timing misses setup into the partitions by 369.4 ps at SS (through
   the 1,496 ps slew at `u_part3/pb_data[73]`) and hold by 17.2 ps; the scan-input proof passes
