@@ -201,6 +201,31 @@ The worst flat setup path enters ``u_part3`` through the net with the 1,496 ps s
 slow edge the partition's first buffers carry on (725 ps in one of its hold buffers); the
 top's view-based timing counts that pin's slew only at the view's arc.
 
+Halfway points moved off the blocks
+-----------------------------------
+
+A halfway point over a block or macro now moves towards the driver until it is 2 um clear
+(commit ``2fcad09``; ``make top-final`` from droute 9 with the same views)::
+
+   repair: 256 buffers split loads that repair_design left over the limit
+   repair: 94 buffers split loads that repair_design left over the limit
+   repair: 58 buffers split loads that repair_design left over the limit
+   eco: 380 cells legalized, mean displacement 32.12 um
+   eco: 27 cells legalized, mean displacement 128.17 um
+   repair placed: 408 added, 0 removed, 0 resized, 0 swapped, 0 moved, 184 rewired
+   repair: 664 nets to route
+
+Most buffers stood in a band 2 um above the partitions' north edge (y 269.1 to 269.9 um),
+where the rows were already full. The route stopped twice on DRT-1231 (``net9844``, then
+``net15045``) and routed to 0 violations in its third attempt, and the swap stage started at::
+
+   swap start slow: setup wns -301.5 ps, tns -5680.9 ps, hold wns 5.6 ps, tns 0.0 ps
+   swap start fast: setup wns 33.0 ps, tns 0.0 ps, hold wns -13.6 ps, tns -555.7 ps
+
+worse than the halfway split before it (-185.0 ps), so the stage was stopped there. The
+build folder keeps this try's ``5_repaired.odb``; ``5_2_swapped.odb`` and the final files are
+still those of slew repair 2, which the sign-off run above read.
+
 What failed or went unchecked
 -----------------------------
 

@@ -137,8 +137,10 @@ Every open item that a check reports stands in `signoff/pending` with its figure
   beside the partitions' pins, and a buffer whose place lies over a partition is legalized far
   away. After the repair with halfway buffers, 46 pins are over the limit and setup is
   -125.2 ps at SS, on nets whose buffer moved 86 to 172 um (`runs/top-closure-12.rst`). Since commit
-  `2fcad09` a halfway point over a block or macro moves towards the driver until it is clear;
-  no run of it has reached the final stage yet. The slew margin has not been moved into the
+  `2fcad09` a halfway point over a block or macro moves towards the driver until it is clear:
+  its run put 408 buffers in a band above the partitions' pins (27 of them legalized 128 um
+  away), routed in three attempts, and its swap stage started at -301.5 ps at SS, worse than
+  before, so it was stopped there (`runs/top-closure-12.rst`). The slew margin has not been moved into the
   global-route stage.
 - Flat timing and clocks (`runs/top-closure-12.rst`). On the top's slew repair 2 with the
   partition's repair 4, flat timing misses setup into the partitions by 369.4 ps at SS (through
